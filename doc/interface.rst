@@ -155,7 +155,8 @@ cycle. When a write and a read are both waiting, the write is taken first. An
 access is answered with ``OKAY`` (0) or ``SLVERR`` (2). All handshake outputs
 come from flops.
 
-Reads of registers at 0x000 to 0x03C are answered at once. Writes of any kind,
+Reads of the registers at 0x000 to 0x010 and 0x020 to 0x030 are answered at
+once. Writes of any kind,
 and reads of breakpoints and table words, are applied at a triangle boundary
 with the pipeline empty: vertex intake stops at the next boundary, the access
 waits until every unit is idle, and only then is it applied and answered. When
@@ -237,6 +238,8 @@ Registers
      - word index [6] axis, [5] eye, [4:0] segment; data [15:0] base, [27:16] slope
 
 Counters are 32 bits, wrap, and are cleared by a core reset and by every clear.
+The range check of a grid write applies to the value after the strobes are
+merged. The clear that a head-base write runs uses the new head base.
 Unused bits read 0. Registers and breakpoints honour the write strobes. A table
 write must have all four strobes, else it answers ``SLVERR`` and changes
 nothing. Writes to read-only registers are ignored and answered ``OKAY``. Other

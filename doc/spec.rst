@@ -21,7 +21,9 @@ Vertices
 ~~~~~~~~
 
 Vertices arrive on the vertex stream in triangle order, three to a triangle.
-The first vertex accepted after a core reset starts a triangle. Coordinates are
+The first vertex accepted after a core reset starts a triangle. A triangle takes
+its primitive ID and eye from its third vertex; those fields of the first two
+vertices are ignored, except that each vertex is warped with its own eye bit. Coordinates are
 unsigned 12.4 fixed point (16 bits, in units of 1/16 pixel). All arithmetic below
 works on these integer units.
 
@@ -77,8 +79,10 @@ bounding box is hit when, for each of the three oriented edges, the edge
 function at the square's corner where it is largest is at least 0. That corner
 is ``x = 512 col + (A_i > 0 ? 512 : 0)`` and ``y = 512 row + (B_i > 0 ? 512 :
 0)``. An edge that passes exactly through the corner counts as a hit, so the
-test is conservative: every bin that shares a point with the triangle is hit,
-and so is a bin that only touches it at an edge or corner.
+test is conservative: within the bounding box, every bin whose closed square
+shares a point with the triangle is hit. Note that the box itself is taken from
+``min >> 9``, so a triangle whose ``xmin`` is exactly ``512 c`` does not hit bin
+column ``c - 1``, although it touches that bin's square at its edge.
 
 Hits of one triangle are produced row by row from ``row0`` to ``row1``, and
 within a row in groups of ``LANES`` columns from ``col0``. Hits of a bin keep
@@ -131,7 +135,10 @@ Configuration writes (registers, breakpoints, table words), table reads and the
 flush command are applied at a triangle boundary with the pipeline empty. The
 block stops taking vertices at the next triangle boundary, waits until every
 unit is idle, applies the access and only then responds. A partial triangle
-therefore delays the access until its third vertex arrives. While the block
+therefore delays the access until its third vertex arrives. A write is
+answered once every entry formed before it has left through the list port, and
+a flush once its own end entries have left, so counters read after the answer
+are final. While the block
 waits, a chunk crossing may wait for a free chunk. When that wait lasts
 ``DRAIN_TIMEOUT`` (1024) core cycles without a break, the access ends with
 SLVERR and is not applied, and vertex intake opens again, so that software can

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements,
+with the kit's LEF and Liberty files for figures. No flow or simulation was run
+for the review. A second reading of the plan added cases S1 to S5. Each row gives
+the failing case, its severity, the change made or the reason for none, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1 six-bin stream
+     - Triangles of 2 x 3 bins, one every three cycles, fill the two-entry list
+       stream, and each 63 primitives of a bin add a link, so 189 input cycles
+       need 192 output cycles (0.984 vertex per cycle).
+     - high
+     - None inside the block fits the links into two entries a cycle. The case
+       stays open with its figure. The sustained run is a mix within the stated
+       limits and must show 1.0.
+     - ``test=six_bin`` prints ``six_bin_rate``; ``test=workload`` prints
+       ``vertex_rate``
+   * - R2 reset of one side
+     - A write waits in the core for a drain, ``axi_rst_n`` pulses and a read
+       arrives; the late write answer is taken as the read's.
+     - high
+     - The access and its outstanding flag live in the core, reset by
+       ``rst_n`` only. The AXI side stays not ready while an access is
+       outstanding and drops its answer. A core reset answers SLVERR.
+     - ``test=resets``
+   * - R3 empty free-chunk stream
+     - Reserving a pointer for each issued update stops every append while no
+       pointer is held, and a flush that waits for idle never answers.
+     - high
+     - No reservation. Only a crossing waits for a pointer, in its bank. Clear
+       discards queued work. Status bit 4 shows a waiting crossing.
+     - ``test=exhaust``
+   * - R4 first write behind a large triangle
+     - A one-bin triangle behind a 32 x 8-bin one first writes about 42 cycles
+       after its third vertex.
+     - high
+     - The 26-cycle bound is stated for triangles behind triangles within the
+       limits, and the added delay behind a larger one is stated. The bench
+       asserts the bound on every such triangle.
+     - ``test=workload``, ``test=six_bin``, ``test=tiled``,
+       ``test=large_small``
+   * - R5 four lanes
+     - A six-bin sliver two rows tall and five columns wide needs four coverage
+       cycles at four lanes, so a stream of them runs at 0.75.
+     - medium
+     - ``LANES`` is 5 to 8.
+     - ``test=workload`` (its mix holds such slivers)
+   * - R6 triangle-queue credits
+     - A credit loop of 19 cycles with six entries gives 0.95 vertex per cycle.
+     - medium
+     - Depth at least ceil(L / 3) + 1 for a loop of L cycles, derived in the
+       specification from the final front-end depth.
+     - ``test=workload``
+   * - R7 head base after the automatic clear
+     - Tails still point at chunks from head base 0 while the consumer walks
+       from the new base.
+     - medium
+     - A head-base write runs a clear before it is answered.
+     - ``test=clear``
+   * - R8 core reset mid-triangle
+     - After two vertices and a core reset, the third vertex starts a new
+       triangle and every later triangle is wrong.
+     - medium
+     - The vertex source shares ``rst_n`` and restarts at a triangle boundary.
+     - ``test=clear``
+   * - R9 port ready during reset
+     - With ``fc_ready`` on the same reset stage as the queue, a pointer is
+       taken in the cycle the queue is cleared and is lost.
+     - medium
+     - Handshake flops take the first reset stage and rise only after their
+       logic has left reset.
+     - ``test=resets`` (assertion that no transfer is taken in reset)
+   * - R10 grid to the M9 pins
+     - M6 and M8 both run horizontally, so without M7 straps the lower grid
+       joins M8 only where straps happen to overlap.
+     - medium
+     - Sparse vertical M7 straps join M6 to M8 with the kit's cut pitches.
+     - Unconnected-supply check in CI, ``check_power_grid`` at the floorplan,
+       sign-off ``grid`` and ``ir``
+   * - R11 SRAM power counted twice
+     - The SRAM Liberty already charges 1.345 pJ per clock edge, and a stated
+       macro power on top would give about 92 mW against the stated 44 mW.
+     - medium
+     - The limits state no macro power. IR runs on Liberty's 48.4 mW, an
+       estimate at or above the stated figures.
+     - Sign-off ``ir`` figures in the run record
+   * - R12 setup multiplies
+     - A 17 x 17 multiply with flop overhead, uncertainty and derates needs
+       about 1.16 ns in LVT at SS.
+     - low
+     - Two-stage multipliers, coverage at cycle 11.
+     - Placed timing at SS; the bench's latency assertion
+   * - R13 vertex registers overwritten
+     - The next triangle's vertices land in cycles 6 to 8 while the origin
+       products still need the old ones.
+     - low
+     - Deltas and origin offsets are registered in cycle 6.
+     - ``test=workload`` (back-to-back triangles checked against the model)
+   * - S1 drain blocks the clear
+     - A flush waits for idle while a crossing waits for a free chunk that
+       software will only supply after a clear, and the clear cannot reach the
+       core past the held access.
+     - high
+     - A drain that sees a crossing wait for 1024 cycles without a break ends
+       its access with SLVERR, unapplied, and reopens intake.
+     - ``test=exhaust``
+   * - S2 held pointers after a clear
+     - After a clear the supplier takes back its pool and offers a pointer the
+       block still holds, so two bins link to one chunk.
+     - high
+     - A clear drops every held pointer and keeps ``fc_ready`` low until it
+       completes.
+     - ``test=exhaust``
+   * - S3 aligned chunk crossings
+     - Tiling the grid with 2 x 2-bin triangles brings every bin to fill 63 in
+       the same layer, so each triangle then needs four output cycles, the rate
+       drops and the first write leaves near cycle 36.
+     - high
+     - Each bin's list starts at slot (8 row + col) mod 63, known to the
+       consumer, so neighbouring bins cross at different times.
+     - ``test=tiled`` prints ``tiled_rate``
+   * - S4 clear against an offered beat
+     - Discarding the output queue withdraws an offered beat, and keeping it
+       lets an old entry land after the clear over a new one.
+     - high
+     - A clear discards only triangles and hits that have not updated a tail,
+       and drains the list port before it resets the tails.
+     - ``test=clear``
+   * - S5 bypass of a shared word
+     - Bins in columns 0 and 8 of one row share a bank word. A read on the edge
+       that writes the other half takes undefined macro data.
+     - high
+     - The bypass compares word addresses and forwards the whole written word.
+       The SRAM model returns corrupted data on such a read.
+     - ``test=random``, ``test=tiled`` and the unit test of the bin update
