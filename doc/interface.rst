@@ -298,5 +298,15 @@ and the access is not applied. After a reset of the AXI side alone, an access
 that was waiting in the core still completes there, its response is dropped,
 and the address channels stay not ready until it has completed.
 
+An access that the core began to apply (a register write, or a breakpoint or
+table access sent to the warp unit) no later than the first rising edge of
+``clk`` at which ``rst_n`` is low is completed and answered with its own
+response. A clear or flush that is running when ``rst_n`` falls may still end
+and be answered ``OKAY``, or it is cut short and answered ``SLVERR``. End
+entries that a cut flush has written stay written. A response that is waiting
+in ``BVALID`` or ``RVALID`` when the core is reset is withdrawn during the reset
+and offered again, unchanged, once the core has left it. Register reads are
+answered while the automatic clear runs, and other accesses wait for it to end.
+
 A core reset ends the current triangle. The vertex source shares ``rst_n`` and
 starts again at a triangle boundary.
