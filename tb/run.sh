@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# usage: tb/run.sh [verilator|simulator] [PLUSARGS ...], every run of the bench when no plusargs are given
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+engine=${1:-verilator}
+shift || true
+work=build/tb/$engine
+mkdir -p "$work/logs"
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ] && [ -f design.json ]; then
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(
+    "+test=workload"
+    "+test=six_bin"
+    "+test=quarter"
+    "+test=idle"
+    "+test=random +seed=1"
+    "+test=config"
+    "+test=boundary"
+    "+test=tiled"
+    "+test=large_small"
+    "+test=exhaust"
+    "+test=clear"
+    "+test=resets"
+  )
+fi
+
+# RTL from design.json once it exists, else every file in rtl/ with the package first
+if [ -f design.json ]; then
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/files.f"
+else
+  { echo rtl/binner_pkg.sv; ls rtl/*.sv | grep -v '^rtl/binner_pkg.sv$'; } > "$work/files.f"
+fi
+cat tb/bench.f >> "$work/files.f"
+
+case $engine in
+  verilator)
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+      --top-module binner_tb -f "$work/files.f" --Mdir "$work/obj" -o binner_tb > "$work/build.log" 2>&1 \
+      || { tail -30 "$work/build.log"; exit 1; }
+    ;;
+  simulator)
+    # the simulator's own command line lives with the other tool files
+    hook=${SIMULATE:-tools/simulate.sh}
+    [ -x "$hook" ] || { echo "no simulator hook at $hook"; exit 1; }
+    ;;
+  *)
+    echo "unknown engine $engine"
+    exit 1
+    ;;
+esac
+
+passed=0
+failed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log=$work/logs/$name.log
+  seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  if [ "$engine" = verilator ]; then
+    "$work/obj/binner_tb" $plusargs +period_ns=1 > "$log" 2>&1 || true
+  else
+    "$hook" "$work/files.f" binner_tb "${seed:-1}" $plusargs +period_ns=1 > "$log" 2>&1 || true
+  fi
+  seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')
+
+  # the verdict is the last line the bench printed, and no failure anywhere
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-22s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+done
+echo "bench: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
