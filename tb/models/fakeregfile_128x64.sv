@@ -12,8 +12,9 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // a read of the word being written on the same edge is undefined in the
-  // macro; return the complement of the old word so that a missed bypass fails
+  // the macro leaves a read of the word written on the same edge undefined.
+  // the model returns the complement of the old word so that a missed bypass
+  // fails
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wclk && wen_in && waddr_in == raddr_in) begin
