@@ -30,9 +30,10 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - A write waits in the core for a drain, ``axi_rst_n`` pulses and a read
        arrives; the late write answer is taken as the read's.
      - high
-     - The access and its outstanding flag live in the core, reset by
-       ``rst_n`` only. The AXI side stays not ready while an access is
-       outstanding and drops its answer. A core reset answers SLVERR.
+     - The core keeps its own copy of the access and its taken and finished
+       flags, reset by ``rst_n`` only. The AXI side stays not ready while the
+       core holds an access, and drops the answer of an access from before its
+       own reset. A core reset answers SLVERR.
      - ``test=resets``
    * - R3 empty free-chunk stream
      - Reserving a pointer for each issued update stops every append while no
@@ -54,13 +55,14 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - A six-bin sliver two rows tall and five columns wide needs four coverage
        cycles at four lanes, so a stream of them runs at 0.75.
      - medium
-     - ``LANES`` is 5 to 8.
+     - ``LANES`` is 8, the largest of the allowed 5 to 8.
      - ``test=workload`` (its mix holds such slivers)
    * - R6 triangle-queue credits
      - A credit loop of 19 cycles with six entries gives 0.95 vertex per cycle.
      - medium
-     - Depth at least ceil(L / 3) + 1 for a loop of L cycles, derived in the
-       specification from the final front-end depth.
+     - Depth at least ceil(L / 3) + 1 for a loop of L cycles. The built front
+       end has a 15-cycle loop and the queue 6 entries, derived in the
+       specification.
      - ``test=workload``
    * - R7 head base after the automatic clear
      - Tails still point at chunks from head base 0 while the consumer walks

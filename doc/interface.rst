@@ -85,7 +85,13 @@ Ports
      - in, in, out
      - 1, 8, 8
      - south
-     - scan shift enable and chains; chain 0 holds the ``axi_clk`` flops, chains 1 to 7 the ``clk`` flops
+     - scan shift enable and chains. Chain 0 holds the ``axi_clk`` flops, chains 1 to 7 the ``clk`` flops.
+
+The chains are stitched in layout. In the RTL, ``scan_out`` is driven with 0.
+The data outputs ``lst_data`` and ``s_axi_rdata`` come from registers without
+reset, so they are unknown in four-state simulation until the first beat or the
+first read answer. Every valid, ready and response output is known from the
+second clock edge of a reset.
 
 Streams
 -------
@@ -103,16 +109,22 @@ one. ``vtx_ready`` comes from a flop. Once the first vertex of a triangle is
 taken, ``vtx_ready`` stays high for its other two unless a core reset
 intervenes. Between triangles it is low while the triangle queue has no room,
 while a configuration access or command waits for the pipeline, and during a
-clear.
+clear. Accesses that are answered at once (section AXI4-Lite) do not stop the
+stream.
 
 Free-chunk stream
 ~~~~~~~~~~~~~~~~~
 
-The block holds up to four pointers taken ahead of need. Each pointer taken is
-used at most once, as the next chunk of one bin. Which bin gets which pointer is
-free. A clear or a core reset drops every held pointer, and ``fc_ready`` is low
-until the clear ends, so every pointer taken before a clear belongs to the
-supplier again. The supplier must not offer a head chunk.
+The block holds up to four pointers taken ahead of need, the one in the input
+register included. Each pointer taken is used at most once, as the next chunk of
+one bin. Which bin gets which pointer is free. The supplier must not offer a
+head chunk.
+
+A clear or a core reset drops every held pointer, including one taken in the
+last cycle before ``fc_ready`` falls for the clear. ``fc_ready`` stays low until
+the cycle after the clear ends, for at least 130 cycles in each clear. After a
+core reset it stays low until the automatic clear has ended. Every pointer taken
+before a clear therefore belongs to the supplier again.
 
 List writes
 ~~~~~~~~~~~
@@ -140,7 +152,8 @@ The order of entries is free, except that the primitive entries of one bin
 leave in triangle order. Each entry address is written at most once from a
 clear to the end of the following flush, so L2 holds the same lists whatever
 the order. The link into a new chunk and the first primitive in that chunk may
-leave in either order and in the same beat.
+leave in either order and in the same beat. An end entry may sit in slot 63,
+where a later append writes its link over it.
 
 Clear drains the list port: a beat that is offered is never withdrawn and
 never changes before it is taken, and no entry of the frame before a clear
@@ -151,19 +164,77 @@ AXI4-Lite
 
 The slave takes one access at a time. It takes a write when both ``AWVALID``
 and ``WVALID`` are high, and raises ``AWREADY`` and ``WREADY`` together for one
-cycle. When a write and a read are both waiting, the write is taken first. An
-access is answered with ``OKAY`` (0) or ``SLVERR`` (2). All handshake outputs
-come from flops.
+cycle. When a write and a read are both waiting, the write is taken first. A
+lone ``AWVALID`` without ``WVALID`` does not hold back a read. The next access
+is taken only after the response of the last one has been taken. An access is
+answered with ``OKAY`` (0) or ``SLVERR`` (2). All handshake outputs come from
+flops. Address bits [1:0] are ignored.
 
-Reads of the registers at 0x000 to 0x010 and 0x020 to 0x030 are answered at
-once. Writes of any kind,
-and reads of breakpoints and table words, are applied at a triangle boundary
-with the pipeline empty: vertex intake stops at the next boundary, the access
-waits until every unit is idle, and only then is it applied and answered. When
-a chunk crossing has waited for a free chunk throughout 1024 core cycles of this
-wait, the access ends with ``SLVERR`` and is not applied. A write of the command
-register with the clear bit is taken at a triangle boundary without waiting for
-the pipeline, and is answered when the clear is complete.
+Register reads and writes that are refused or change nothing are answered at
+once. Writes of control, grid and head base, the flush command and every
+breakpoint or table access are applied at a triangle boundary with the pipeline
+empty. Vertex intake stops at the next boundary, the access waits until every
+unit is idle, and only then is it applied and answered. When a chunk crossing
+has waited for a free chunk throughout the drain time-out (*DUGITE-BIN
+specification*, section Commands), the access ends with ``SLVERR``, is not
+applied, and intake opens again. A write
+of the command register with the clear bit is taken at a triangle boundary
+without waiting for the pipeline, and is answered when the clear is complete, or
+with both bits, when the flush that follows it is complete.
+
+.. list-table:: Which accesses wait for the pipeline
+   :header-rows: 1
+
+   * - access
+     - handling
+     - response
+   * - read of a register (0x000 to 0x010, 0x020 to 0x030)
+     - at once
+     - ``OKAY``
+   * - write of status or a counter
+     - at once, ignored
+     - ``OKAY``
+   * - write of command without the clear or flush bit under strobe 0
+     - at once, ignored
+     - ``OKAY``
+   * - write of grid with a field outside 1 to 32 after the strobes are merged
+     - at once, ignored
+     - ``SLVERR``
+   * - write of a table word without all four strobes
+     - at once, ignored
+     - ``SLVERR``
+   * - any access at 0x014 to 0x01C or 0x034 to 0x03C, or outside 0x000 to 0x03C, 0x400 to 0x5FC and 0x800 to 0x9FC
+     - at once
+     - ``SLVERR``, read data 0
+   * - other writes of control, grid and head base, with or without strobes
+     - after the drain
+     - ``OKAY``
+   * - write of command with the clear bit
+     - at the next triangle boundary, without the drain
+     - ``OKAY``
+   * - write of command with the flush bit alone
+     - after the drain
+     - ``OKAY``
+   * - read or write of a breakpoint, read of a table word, write of a table word with all strobes
+     - after the drain
+     - ``OKAY``
+
+With the pipeline idle, the response follows the ``axi_clk`` edge that takes the
+address by a fixed number of ``axi_clk`` cycles.
+
+.. list-table:: Response time with the pipeline idle
+   :header-rows: 1
+
+   * - access
+     - ``BVALID`` or ``RVALID`` rises after (``axi_clk`` cycles)
+   * - answered at once
+     - 1
+   * - write of control or grid
+     - 4
+   * - write of head base
+     - 4, plus the clear
+   * - breakpoint or table access
+     - 6
 
 Registers
 ~~~~~~~~~
@@ -184,23 +255,23 @@ Registers
    * - 0x004
      - command
      - W
-     - 
-     - [0] clear, [1] flush; with both bits, clear and then flush. Reads as 0.
+     -
+     - [0] clear, [1] flush, both under strobe 0. With both bits, clear and then flush. Reads as 0.
    * - 0x008
      - status
      - R
-     - 
-     - [0] busy (a unit is not idle), [1] clearing, [2] flushing, [3] intake open, [4] a chunk crossing waits for a free chunk
+     -
+     - [0] busy (a unit is not idle), [1] clearing, [2] flushing, [3] intake open (no command holds the vertex stream), [4] a chunk crossing waits for a free chunk
    * - 0x00C
      - grid
      - RW
      - 0x2020
-     - [5:0] columns, [13:8] rows, each 1 to 32; a write with either field outside that range answers ``SLVERR`` and changes nothing
+     - [5:0] columns, [13:8] rows, each 1 to 32
    * - 0x010
      - head base
      - RW
      - 0
-     - [23:0] head base; a write runs a clear before it is answered
+     - [23:0] head base. A write runs a clear with the new value before it is answered.
    * - 0x020
      - triangles
      - R
@@ -230,21 +301,28 @@ Registers
      - breakpoints
      - RW
      - none
-     - word index [6] axis (0 X, 1 Y), [5] eye, [4:0] segment; data [15:0]
+     - word index [6] axis (0 X, 1 Y), [5] eye, [4:0] segment. Data [15:0], read back zero-extended.
    * - 0x800 to 0x9FC
      - segment tables
      - RW
      - none
-     - word index [6] axis, [5] eye, [4:0] segment; data [15:0] base, [27:16] slope
+     - word index [6] axis, [5] eye, [4:0] segment. Data [15:0] base, [27:16] slope, read back in [27:0].
 
-Counters are 32 bits, wrap, and are cleared by a core reset and by every clear.
-The range check of a grid write applies to the value after the strobes are
-merged. The clear that a head-base write runs uses the new head base.
-Unused bits read 0. Registers and breakpoints honour the write strobes. A table
-write must have all four strobes, else it answers ``SLVERR`` and changes
-nothing. Writes to read-only registers are ignored and answered ``OKAY``. Other
-offsets answer ``SLVERR``, and reads of them return 0. Breakpoints and tables
-are not reset.
+Registers and breakpoints honour the write strobes, and unused bits read 0.
+Bits [7:6] and [15:14] of a grid write are ignored. Breakpoints use strobes 0
+and 1 only. A table write needs all four strobes. Breakpoints and tables are
+not reset.
+
+The status bits are read without waiting for the pipeline. Because the slave
+takes one access at a time and a clear or flush holds its access until it ends,
+bit 2 is never seen set, and bits 1 and 3 show a clear (bit 1 set, bit 3 clear)
+only while the automatic clear after a core reset runs.
+
+Counters are 32 bits and wrap. A core reset clears them, and so does every
+clear as it completes, so the entries that a clear drains and its stall cycles
+do not count in the new frame. The exception is the last two cycles before
+``vtx_ready`` rises again after a clear, whose stall cycles count in the new
+frame.
 
 Order rules
 ~~~~~~~~~~~
@@ -254,22 +332,24 @@ Order rules
 
    * - requests that meet
      - outcome
-   * - AXI read and write in the same cycle
+   * - AXI write (``AWVALID`` and ``WVALID``) and read in the same cycle
      - the write is taken and answered first
+   * - ``AWVALID`` without ``WVALID``, and a read
+     - the read is taken
    * - configuration write during traffic
-     - applied after the current triangle and every earlier one have left the block; later triangles see the new value
+     - applied after the current triangle and every earlier one have left the block. Later triangles see the new value.
    * - flush with work queued
      - the queued work is written first, then the end entries
    * - clear with work queued
-     - queued triangles and hits that have not updated a tail are discarded; entries already formed leave first
+     - queued triangles and hits that have not updated a tail are discarded. Entries already formed leave first.
    * - two updates to one bin
      - applied in triangle order
    * - two updates to one tail word (bins ``col`` and ``col + 8``)
      - applied in order, the second sees the first's result
    * - two chunk crossings in one cycle
-     - each takes its own pointer; which gets which is free
+     - each takes its own pointer, and which gets which is free
    * - chunk crossing with no free chunk held
-     - that bank waits; other banks go on; status bit 4 is set
+     - that bank waits while other banks go on, and status bit 4 is set
 
 Resets
 ------
@@ -282,15 +362,31 @@ Resets
      - effect
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - resets the core: vertex intake, pipelines, queues, held pointers, tails, registers and counters; the block then clears the tails by itself and raises ``vtx_ready`` within 200 ``clk`` cycles of ``rst_n`` rising. Breakpoints and tables keep their contents.
+     - resets the core: vertex intake, pipelines, queues, held pointers, tails, registers and counters. The block then clears the tails by itself and raises ``vtx_ready``. Breakpoints and tables keep their contents.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - resets the AXI channels only; nothing in the core is cancelled
+     - resets the AXI channels only. Nothing in the core is cancelled.
 
 ``vtx_ready``, ``fc_ready`` and ``lst_valid`` are low from the second rising
 edge of ``clk`` at which ``rst_n`` is low, and the AXI ready and valid outputs
 from the second rising edge of ``axi_clk`` at which ``axi_rst_n`` or ``rst_n``
 is low. No port takes a transfer while the logic behind it is in reset.
+
+.. list-table:: Latencies after a reset ends
+   :header-rows: 1
+
+   * - event
+     - limit
+     - measured
+   * - ``vtx_ready`` rises, counted from the first ``clk`` edge at which ``rst_n`` is high
+     - 200 ``clk`` cycles
+     - about 143
+   * - first AXI access taken after ``axi_rst_n`` rises
+     - at the 5th ``axi_clk`` edge at which ``axi_rst_n`` is high, at the earliest
+     - 5th
+   * - first AXI access taken after ``rst_n`` rises
+     - at the 11th ``clk`` edge at which ``rst_n`` is high, or the 12th when the 11th is not an ``axi_clk`` edge, at the earliest
+     - 11th, 12th
 
 While the core is in reset the AXI side takes no access. When the core is reset
 with an access waiting in it, the AXI side answers that access with ``SLVERR``,

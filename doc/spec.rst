@@ -10,9 +10,8 @@ eyes. The core clock ``clk`` runs at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), and the AXI4-Lite clock ``axi_clk`` at 500 MHz, derived from ``clk`` and
 edge-aligned with it.
 
-What is seen at the ports and registers, with the order rules, is given in
-*DUGITE-BIN interface*. This document gives the function bit-exactly, the
-pipeline, the sizes that follow from it, and the floorplan and clocking.
+What is seen at the ports and registers, with the order rules and response
+times, is given in *DUGITE-BIN interface*.
 
 Function
 --------
@@ -22,10 +21,10 @@ Vertices
 
 Vertices arrive on the vertex stream in triangle order, three to a triangle.
 The first vertex accepted after a core reset starts a triangle. A triangle takes
-its primitive ID and eye from its third vertex; those fields of the first two
-vertices are ignored, except that each vertex is warped with its own eye bit. Coordinates are
-unsigned 12.4 fixed point (16 bits, in units of 1/16 pixel). All arithmetic below
-works on these integer units.
+its primitive ID and eye from its third vertex. Those fields of the first two
+vertices are ignored, except that each vertex is warped with its own eye bit.
+Coordinates are unsigned 12.4 fixed point (16 bits, in units of 1/16 pixel). All
+arithmetic below works on these integer units.
 
 Warp
 ~~~~
@@ -61,8 +60,7 @@ The signed area is ``area = E_0(x2, y2)``. A triangle is culled when
 ``area`` is 0, when ``area < 0`` and control bit ``cull_negative`` is set, or
 when ``area > 0`` and control bit ``cull_positive`` is set. For a triangle with
 negative area every edge function is negated (``A``, ``B`` and ``E``), so that
-the inside of every kept triangle is where all three edge functions are at
-least 0.
+the inside of a kept triangle is where all three edge functions are at least 0.
 
 The bin bounding box is ``col0 = xmin >> 9``, ``col1 = xmax >> 9``,
 ``row0 = ymin >> 9`` and ``row1 = ymax >> 9``, over the three warped vertices.
@@ -79,7 +77,7 @@ bounding box is hit when, for each of the three oriented edges, the edge
 function at the square's corner where it is largest is at least 0. That corner
 is ``x = 512 col + (A_i > 0 ? 512 : 0)`` and ``y = 512 row + (B_i > 0 ? 512 :
 0)``. An edge that passes exactly through the corner counts as a hit, so the
-test is conservative: within the bounding box, every bin whose closed square
+test is conservative: within the bounding box, a bin whose closed square
 shares a point with the triangle is hit. Note that the box itself is taken from
 ``min >> 9``, so a triangle whose ``xmin`` is exactly ``512 c`` does not hit bin
 column ``c - 1``, although it touches that bin's square at its edge.
@@ -112,15 +110,16 @@ tail to ``(H, S)``.
 An append of primitive ``id`` to a bin with tail ``(P, f)``:
 
 * with ``f < 63`` writes primitive ``id`` at ``{P, f}`` and sets the tail to
-  ``(P, f + 1)``;
+  ``(P, f + 1)``,
 * with ``f = 63`` takes a pointer ``N`` from the free-chunk stream, writes a
   link to ``N`` at ``{P, 63}``, writes primitive ``id`` at ``{N, 0}`` and sets
   the tail to ``(N, 1)``.
 
 A flush writes an end entry at ``{P, f}`` of every bin in the grid (both eyes,
 rows below ``rows``, columns below ``columns``) and leaves the tails as they are.
-A list is read from ``{H, S}`` upwards: a primitive entry is a member, a link
-continues at slot 0 of the chunk it names, and an end entry ends the list.
+A tail with ``f = 63`` takes its end entry in slot 63. A list is read from
+``{H, S}`` upwards: a primitive entry is a member, a link continues at slot 0 of
+the chunk it names, and an end entry ends the list.
 
 Each entry address is written at most once from a clear to the end of the flush
 that follows it. Appends after that flush and before the next clear write over
@@ -131,18 +130,21 @@ The entry format is given in *DUGITE-BIN interface*, section List writes.
 Commands
 ~~~~~~~~
 
-Configuration writes (registers, breakpoints, table words), table reads and the
-flush command are applied at a triangle boundary with the pipeline empty. The
-block stops taking vertices at the next triangle boundary, waits until every
-unit is idle, applies the access and only then responds. A partial triangle
-therefore delays the access until its third vertex arrives. A write is
+Configuration writes (registers, breakpoints, table words), breakpoint and table
+reads and the flush command are applied at a triangle boundary with the pipeline
+empty. The block stops taking vertices at the next triangle boundary, waits
+until every unit is idle, applies the access and only then responds. A partial
+triangle therefore delays the access until its third vertex arrives. A write is
 answered once every entry formed before it has left through the list port, and
 a flush once its own end entries have left, so counters read after the answer
-are final. While the block
-waits, a chunk crossing may wait for a free chunk. When that wait lasts
-``DRAIN_TIMEOUT`` (1024) core cycles without a break, the access ends with
-SLVERR and is not applied, and vertex intake opens again, so that software can
-send a clear.
+are final. Writes that are refused or that change nothing are answered at once
+instead, without stopping the vertex stream. They are listed in *DUGITE-BIN
+interface*, section AXI4-Lite.
+
+While the block waits, a chunk crossing may wait for a free chunk. When that
+wait lasts ``DRAIN_TIMEOUT`` (1024) core cycles without a break, the access ends
+with SLVERR and is not applied, and vertex intake opens again, so that software
+can send a clear.
 
 A clear is taken at a triangle boundary too, but discards work instead of
 waiting for it:
@@ -161,8 +163,9 @@ waiting for it:
    parallel, and the event counters are cleared.
 
 For each bin, the hits that updated its tail before a clear are a prefix of
-its hits in triangle order. A write of the head base register runs a clear
-before it is answered. After a core reset the block runs a clear by itself
+its hits in triangle order. A write of the head base register waits for the
+pipeline like any configuration write, and then runs a clear with the new head
+base before it is answered. After a core reset the block runs a clear by itself
 before ``vtx_ready`` rises.
 
 Rates and latency
@@ -178,17 +181,62 @@ at most ``7 - r`` columns wide. A wider box takes one cycle for each group of
 The bin update takes two hits a cycle, one a bank, and the list port carries two
 entries a cycle. A stream of triangles that touch six bins each fills the port
 exactly, and every 63 primitives of a bin add one link entry, so such a stream
-runs at 63/64 of one vertex per cycle. No change inside the block fits the
-links into two entries a cycle, and the case stays open with its measured rate.
-A stream that averages at most 5.9 entries a triangle, links included, runs at
-one vertex per cycle.
+runs at 63/64 (0.984) of one vertex per cycle. No change inside the block fits
+the links into two entries a cycle, and the case stays open with its measured
+rate. A stream that averages at most 5.9 entries a triangle, links included, runs
+at one vertex per cycle.
 
-The first list write of a triangle leaves at most 26 cycles after its third
-vertex is accepted when ``lst_ready`` is high, a free chunk is offered whenever
-one is needed, and every triangle ahead of it touches at most six bins in at most
-three rows and makes at most six entries. Behind a larger triangle, the wait
-grows by the larger triangle's extra coverage cycles and extra output cycles,
-since a triangle that shares a bin with it must keep list order.
+Latency is counted in ``clk`` cycles from cycle 0, in which the third vertex of
+a triangle is in the input flops (the cycle after the edge that takes it), to
+the cycle in which the list port takes the triangle's first primitive entry.
+With nothing queued ahead, the first entry leaves in cycle 16.
+
+The first list write of a triangle leaves within 26 cycles when ``lst_ready`` is
+high, a free chunk is offered whenever one is needed, and every triangle ahead
+of it touches at most six bins in at most three rows and makes at most six
+entries. Such a stream leaves coverage no backlog, so the triangle's first hit
+row is offered in cycle 12 and taken then unless the hit queues are full. A hit
+row is taken only while at most 8 hits wait for issue, and updates are issued
+only while the output queue, its output register and the updates in flight hold
+at most 14 entries. At most 22 entries therefore leave ahead of the row's first
+entry, one more for each of the waiting hits that crosses into a new chunk. At
+two entries a cycle they take 11 cycles of the port from cycle 12, which puts
+the first write in cycle 23 when the port never idles. Links among the waiting
+hits and cycles in which bank conflicts leave the port idle come out of the
+remaining 3 cycles. The testbench asserts the limit on every triangle that meets
+these conditions.
+
+Behind a larger triangle, the wait grows by the larger triangle's extra coverage
+cycles and extra output cycles, since a triangle that shares a bin with it must
+keep list order.
+
+.. list-table:: Measured rates and latencies (testbench, ``LANES`` 8)
+   :header-rows: 1
+
+   * - figure (bench run)
+     - limit or expected
+     - measured
+   * - vertex rate, sustained mix (``test=workload``)
+     - 1.0
+     - 1.000
+   * - vertex rate, six-bin stream (``test=six_bin``)
+     - 63/64 = 0.984, open
+     - 0.986
+   * - vertex rate, grid tiled with 2 x 2-bin triangles (``test=tiled``)
+     - 1.0
+     - 1.000
+   * - worst first write, sustained mix (``test=workload``)
+     - 26
+     - 17
+   * - worst first write, six-bin and tiled streams
+     - 26
+     - 16
+   * - added first-write delay behind a 32 x 8-bin triangle (``test=large_small``)
+     - coverage and output cycles of the larger triangle
+     - 143
+
+The six-bin rate is measured over a finite run, so it need not match the
+steady-state 63/64.
 
 Clocks and resets
 -----------------
@@ -216,78 +264,154 @@ Units
 
    * - unit (module)
      - job
-     - region
    * - ``vtx_in``
      - input register at the pins, vertex index within the triangle, credit count, ``vtx_ready``
-     - west edge
    * - ``warp`` (X and Y)
      - breakpoint search, segment read from a 64x28 SRAM, multiply, round, saturate
-     - west
    * - ``tri_setup``
      - triangle assembly, edge values at the bounding-box origin, signed area, cull, bin bounding box
-     - centre west
    * - ``tri_queue``
-     - triangles waiting for coverage
-     - centre
+     - triangles waiting for coverage, credit returns
    * - ``coverage``
      - ``LANES`` bin tests on one bin row a cycle
-     - centre
    * - ``bin_update``
-     - hit queues, bank scheduler, eight tail banks (128x64 1R1W SRAMs), free-chunk queue, output queue
-     - east
+     - per-bank hit queues, scheduler, eight tail banks (128x64 1R1W SRAMs), free-chunk queue, output queue, clear and flush sequencing
    * - ``axi_slave``
      - AXI4-Lite channels on ``axi_clk``
-     - south
    * - ``csr``
      - registers, command sequencer (drain, clear, flush), event counters
-     - south centre
    * - ``reset_pipe``, ``clock_gate``, ``sram_sp_64x28``, ``sram_1r1w_128x64``
-     - reset pipeline and wrappers of the kit's cells and macros
-     -
+     - reset pipelines and wrappers of the kit's clock gate and SRAM macros
 
 Pipeline
 ~~~~~~~~
 
-Cycle numbers count from the cycle in which the third vertex is accepted
-(cycle 0, the vertex in the input flops).
+Cycle numbers count from cycle 0, in which the third vertex is in the input
+flops.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
+     - unit
      - stage
    * - 0
-     - vertex in the input flops at the west pins
+     - ``vtx_in``
+     - vertex in the input flops at the west pins, copied into each warp unit's vertex register
    * - 1
+     - ``warp``
      - eye select and 32 compares against the breakpoints, registered
    * - 2
-     - priority encode to the SRAM address, segment breakpoint select, difference registered
+     - ``warp``
+     - one-hot of the highest reached breakpoint, giving the SRAM address ``{eye, segment}`` and the segment's breakpoint, difference registered, table read
    * - 3
-     - SRAM read data registered with the first partial products
+     - ``warp``
+     - table word, slope rows reduced to a carry-save pair, registered
    * - 4
-     - product completed
+     - ``warp``
+     - carry-propagate add with the rounding half, registered
    * - 5
-     - round, add base, saturate, registered
+     - ``warp``
+     - add base, saturate, registered
    * - 6
-     - bin bounding box clamped, edge coefficients and origin offsets registered
-   * - 7 to 10
-     - edge values at the origin corner and signed area through two-stage multipliers, cull
+     - ``tri_setup``
+     - edge coefficients, bin box clamped to the grid and origin offsets registered
+   * - 7
+     - ``tri_setup``
+     - partial products of ``A`` and the X offsets
+   * - 8
+     - ``tri_setup``
+     - ``A`` products summed, partial products of ``B`` and the Y offsets
+   * - 9
+     - ``tri_setup``
+     - edge values at the box origin and signed area
+   * - 10
+     - ``tri_setup``
+     - edge values at the first bin's test corners, cull, kept triangle written into the queue
    * - 11
-     - first bin row tested
+     - ``coverage``
+     - triangle taken from the queue, first bin row tested
    * - 12
-     - hits queued, up to two updates scheduled, one a bank
+     - ``bin_update``
+     - hit row taken into the per-bank hit queues
    * - 13
-     - tail read issued
+     - ``bin_update``
+     - up to two updates issued, one a bank, oldest first
    * - 14
-     - tail read data, bypass, new tail written, entries formed
+     - ``bin_update``
+     - tail read
    * - 15
-     - output queue, first ``lst_valid``
+     - ``bin_update``
+     - read data or bypass, new tail written, entries formed
+   * - 16
+     - ``bin_update``
+     - output register, first ``lst_valid``
 
-The warp pipeline and triangle setup never stall. ``vtx_ready`` comes from a
-flop and is high only while the triangle queue has room for every triangle
-already in flight, so no stall signal fans out across the front end. A credit is
-held from a triangle's first vertex until coverage takes the triangle from the
-queue, or until setup culls it.
+The warp pipeline and triangle setup never stall. The Y warp unit runs in step
+with the X unit. Setup delays each vertex's position in the triangle by the warp
+latency and keeps the third vertex's primitive ID and eye in a two-slot ring,
+since triangles are at least three cycles apart. Deltas and origin offsets are
+registered in cycle 6, so the next triangle's vertices can arrive while the
+origin products still run.
+
+Credits and the triangle queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vtx_ready`` comes from a flop and is high only while the triangle queue has
+room for every triangle already in flight, so no stall signal fans out across
+the front end. ``vtx_in`` holds one credit for each queue entry. A credit is
+taken with a triangle's first vertex and returned when coverage takes the
+triangle from the queue, or when setup culls it. Once a triangle has started,
+``vtx_ready`` stays high for its other two vertices.
+
+The credit loop is 15 cycles long. The first vertex is taken at the edge that
+ends cycle -3, coverage takes the triangle in cycle 11, the queue registers the
+return (``credit_take`` high in cycle 12), and the return reaches the
+``vtx_ready`` flop at the edge that ends cycle 12. At one triangle every three
+cycles, a loop of ``L`` cycles needs ``ceil(L / 3) + 1`` credits, so the queue
+has 6 entries. With 5, the stream stalls at full rate.
+
+Setup writes a kept triangle straight into its queue slot at the end of
+cycle 10, and coverage tests the first row of the triangle at the head of the
+queue in the cycle that it takes it. A cull returns its credit through a flop
+(``credit_cull``, high in cycle 11).
+
+Setup and coverage arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup forms the edge values at the bounding-box origin at 34 bits, from
+17 x 16-bit products split into two 8-bit halves of the offset. The three edge
+values at the origin add up to the signed area, so the area is summed from the
+same partial products.
+
+Coverage works in units of 512, rounded down, with 25-bit corner values. Every
+step it adds is a multiple of 512, so the low nine bits never reach the sign. A
+triangle with negative area is not negated. Setup stores the value at the
+opposite corner minus one instead, and coverage tests for the sign bit set,
+which is bit-exact to negating ``A``, ``B`` and ``E``. A lane holds its edge
+values and steps them by one group (``LANES * A``) or back to the next row.
+Lanes beyond the box width keep their values for the rest of the triangle, and
+lanes beyond ``col1`` are masked. A tested row whose mask is empty is not
+offered to the bin update (``hit_valid`` is the registered tested bit and the OR
+of the registered mask).
+
+Hit queues and scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``k`` of a hit row goes to bank ``(hit_col + k) mod 8``, so the hits of one
+row fall in distinct banks. Each bank has a hit queue of 4 entries. An entry
+stays until its update writes the tail, because the primitive ID is read from
+the queue in the write stage rather than carried down the bank pipeline. A row
+is taken only while all eight queues have room and at most 8 hits wait for
+issue, so at most 8 hits are ahead of a new row. Two of the four places can be
+held by the updates in the bank's read and write stages, which leaves room for
+two waiting hits while the bank updates at full rate. ``hit_ready`` comes from
+flops.
+
+Each hit carries a 5-bit row stamp. The scheduler takes the oldest two queue
+heads, equal stamps by bank number, one a bank, while the output queue has room
+for them. A hit never passes an older hit of the same bin, so the entries of one
+bin keep triangle order.
 
 Tail update and bypass
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -301,14 +425,143 @@ An update reads its word in one cycle and writes the whole word, merged with
 the half that it did not change, in the next. The macro's read data is undefined
 when a word is read on the clock edge that writes it. When the update ahead in
 the same bank writes the word that is being read, the read data is therefore
-replaced by the word being written. The comparison is on the word address, not
-the bin, because the two bins of a word share it.
+replaced by the word being written, kept in a register of the bank. The
+comparison is on the word address, not the bin, because the two bins of a word
+share it.
+
+Write slots and chunk crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two updates write in a cycle, in write slots 0 and 1. Each slot forms a
+primitive or end entry and, at a crossing, a link entry, so up to four entries
+reach the output queue in a cycle. Slot 0 takes the oldest held pointer. Slot 1
+takes a pointer only while two are free, which keeps its grant off the slot 0
+path.
+
+A crossing that finds no pointer stays in its write stage and waits, with its
+word parked in the bank register, and the bank's read port keeps re-reading for
+the update behind it. Other banks go on. A waiting crossing resumes alone in
+slot 0 when the output queue has room for two updates and a pointer is free
+beyond those taken by the writers of that cycle. The lowest waiting bank goes
+first. Its pointer is set aside from the grant until it writes, and the update
+stalled behind it in the same bank follows in slot 0 of the next cycle.
+
+Free-chunk queue
+~~~~~~~~~~~~~~~~
+
+``fc_data`` is captured at the pins and moved into a queue of four pointers. The
+capture register counts as held, so the block holds at most four pointers.
+Four pointers serve two cycles in a row with two crossings each, while the
+stream refills at most one a cycle. ``fc_ready`` comes from a flop, which is set
+from the count held after the pointers taken in that cycle.
+
+Output queue
+~~~~~~~~~~~~
+
+The output queue takes up to four entries a cycle and sends two. It is a 12-entry
+buffer followed by the 2-entry output register that drives ``lst_data``, so it
+holds 14 entries. When the buffer is empty, new entries go straight to the
+output register. The scheduler counts the entries present, two for each update
+granted in the previous cycle and the entries formed in this cycle, and grants an
+update only when two more entries fit, so a crossing's link always has room.
+
+To keep two updates a cycle, the count must allow the 2 entries in the output
+register, 4 for the updates granted in the previous cycle, 2 formed in this
+cycle and 4 for the updates granted now, which is 12, and 2 more for a link, so
+the queue needs 14 entries. The output register holds 2 of them. The buffer
+writes its entries into rotating slots in groups of up to four, so its depth is
+a multiple of four, and 12 is the smallest depth that keeps two updates a cycle.
+With nothing queued, ``lst_valid`` rises 4 cycles after the hit row is taken.
+
+Clear and flush
+~~~~~~~~~~~~~~~
+
+``csr`` starts a clear once intake has stopped and ``vtx_in``, the warp units and
+``tri_setup`` are idle. In the ``clear_start`` cycle the queue and coverage drop
+their triangles, and a triangle that setup writes into the queue in that cycle
+is dropped too. ``tri_queue`` returns the credits of the dropped triangles as
+extra ``credit_take`` pulses, one a cycle, and stays busy until they are out. In
+the bin update, the hit queues and the read stages are emptied, but an update in
+its write stage in the ``clear_start`` cycle still writes and forms its entries.
+A waiting crossing is dropped, and so is a pointer accepted in the
+``clear_start`` cycle.
+
+The tail sweep starts once the list port has drained. It writes one word a
+cycle in all eight banks, word ``{eye, row, col[4]}`` holding chunk
+``(head_base + 16 * word + col mod 16) mod 2^24`` and slot
+``(8 * row + 16 * col[4] + col mod 16) mod 63`` for each bank's column.
+``clear_done`` rises one cycle after the last of the 128 writes, so a clear with
+nothing to drain takes 130 cycles from ``clear_start``. ``fc_ready`` is low from
+the cycle after ``clear_start`` until the cycle after ``clear_done``, and after a
+core reset until the cycle after the first ``clear_done``. The counters are
+cleared one cycle after ``clear_done``.
+
+A flush starts with the pipeline idle. It issues two bins a cycle, columns ``c``
+and ``c + 1`` of one row, which always fall in adjacent banks, eye 0 before
+eye 1 and rows in order, and only while the output queue has room.
+``flush_done`` rises when the banks and the output queue are empty.
+
+Command sequencer
+~~~~~~~~~~~~~~~~~
+
+``csr`` takes one access at a time from ``axi_slave``. It answers at once the
+accesses that need no drain. For the others it raises ``intake_hold``, which
+stops ``vtx_in`` at the next triangle boundary, and looks at ``intake_stopped``
+and the idle inputs only after the hold has been up for 3 cycles, so that a
+stop seen before the hold went up is never taken for a drained pipeline. The
+unit status inputs are registered in ``csr``. The drain time-out counts the
+cycles in which ``chunk_wait`` is high without a break.
+
+The event pulses reach the counters through a register, and so does the clear,
+so a beat taken in the ``clear_done`` cycle is dropped with the counts it would
+have joined. ``stall_cycle`` is registered in ``vtx_in`` too, so each stall
+counts one cycle late. The stall cycles of the ``clear_done`` cycle and the one
+after it, in which ``vtx_ready`` is still low, therefore count in the new
+frame.
+
+Warp configuration port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each warp unit holds its 64 breakpoints in flops, with one clock gate per byte
+(128 gates), so a strobed write needs no hold multiplexer. ``csr`` sends an
+access to one unit with ``cfg_valid_x`` or ``cfg_valid_y``. The unit applies it
+in the cycle after it accepts it, and a table access reaches the SRAM in the
+cycle after that. ``cfg_done`` pulses 4 cycles after acceptance, with
+``cfg_rdata`` registered, and ``cfg_valid`` is ignored until then. A read or
+table access enters the search register as a one-hot segment, so the search
+path gives the SRAM address and the breakpoint without a separate read
+multiplexer. Breakpoint reads return bits [15:0] zero-extended, and table reads
+bits [27:0]. ``cfg_wstrb[3:2]`` are unused. The SRAM's chip enable is high only
+for a vertex read or a table access.
+
+Reset pipelines
+~~~~~~~~~~~~~~~
+
+The core reset pipeline has 7 stages (``CORE_RESET_STAGES``). Stage 0 registers
+the pin and drives the port handshake flops, and stage 6 resets the logic. No
+access starts once stage 0 is low. The length is set by the last access that
+can start: a warp access started in the cycle before stage 0 falls gets
+``cfg_done`` 4 cycles after acceptance and raises the answer flag one cycle
+later, and the AXI side needs the flag for 2 ``clk`` cycles (one ``axi_clk``
+cycle) before the logic reset clears it.
+
+The AXI reset pipeline has a port stage, which samples the AND of
+``axi_rst_n`` and ``rst_n`` on ``axi_clk``, and 2 logic stages on
+``axi_rst_n`` alone. The AXI logic therefore keeps its state through a core
+reset, while its handshake flops fall. A flop in ``csr`` (``core_up``) marks
+the core as up one cycle after its logic leaves reset.
+
+Some data registers have no reset: the held access fields, the read data
+registers behind ``s_axi_rdata``, the output entry registers behind
+``lst_data``, the warp configuration data and the breakpoints. They are unknown
+in four-state simulation until first written. No control output is unknown
+after reset.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 Every unit has ``clk`` and the synchronous active-low ``rst_n`` of its domain
-from ``reset_pipe``; units with port handshake flops also take ``port_rst_n``,
+from ``reset_pipe``. Units with port handshake flops also take ``port_rst_n``,
 the first reset stage. Units with clock gates take ``test_en`` (``scan_en``),
 which opens every gate.
 
@@ -335,26 +588,390 @@ which opens every gate.
      - eye
 
 ``warp`` takes ``in_valid``, ``in_coord[15:0]`` and ``in_eye`` and gives
-``out_valid`` and ``out_coord[15:0]`` exactly ``WARP_LATENCY`` cycles later (6,
-in ``binner_pkg``). Its configuration port from ``csr`` is ``cfg_valid``,
+``out_valid`` and ``out_coord[15:0]`` ``WARP_LATENCY`` cycles later (6, in
+``binner_pkg``). Its configuration port from ``csr`` is ``cfg_valid``,
 ``cfg_write``, ``cfg_table`` (0 breakpoint, 1 table word), ``cfg_addr[5:0]``
 (``{eye, segment}``), ``cfg_wdata[27:0]`` and ``cfg_wstrb[3:0]``, answered by
 a one-cycle ``cfg_done`` with ``cfg_rdata[27:0]``. ``csr`` uses it only while
 the pipeline is idle.
 
+``tri_setup`` writes a kept triangle into ``tri_queue`` with ``tri_valid`` and
+no handshake: three corner values (25 bits, in units of 512), ``A`` and ``B``
+of each edge, the flip bit, the clamped box, the primitive ID and the eye. It
+returns credits with ``credit_cull``, and ``tri_queue`` with ``credit_take``.
+
 ``coverage`` hands one bin row at a time to ``bin_update`` with ``hit_valid``,
 ``hit_ready``, ``hit_eye``, ``hit_row[4:0]``, ``hit_col[4:0]`` (the column of
 lane 0), ``hit_mask[LANES-1:0]`` and ``hit_prim[23:0]``. Lane ``k`` tests
-column ``hit_col + k``, so the lanes of one row fall in distinct banks. The row
-is held until ``hit_ready``.
+column ``hit_col + k``. The row is held until ``hit_ready``.
 
-``csr`` drives ``intake_hold`` (stop at the next triangle boundary), and reads
-``intake_stopped``, the units' ``idle`` outputs and ``chunk_wait``. It starts a
+``csr`` drives ``intake_hold`` and reads ``intake_stopped`` (a flop in
+``vtx_in``), ``front_idle`` (``vtx_in`` and ``tri_setup``), ``back_idle``
+(``tri_queue``, ``coverage`` and ``bin_update``) and ``chunk_wait``. It starts a
 clear with a one-cycle ``clear_start`` to ``tri_queue``, ``coverage`` and
-``bin_update``, and a flush with ``flush_start`` to ``bin_update``; each ends
+``bin_update``, and a flush with ``flush_start`` to ``bin_update``. Each ends
 with a one-cycle ``clear_done`` or ``flush_done`` from ``bin_update``. The
 configuration values ``cull_mode[1:0]``, ``grid_cols[5:0]``, ``grid_rows[5:0]``
 and ``head_base[23:0]`` change only while the pipeline is idle. The event
 pulses are ``tri_accepted`` and ``stall_cycle`` from ``vtx_in``, ``tri_culled``
 from ``tri_setup``, and ``beat_entries[1:0]`` and ``beat_links[1:0]`` from
 ``bin_update`` for each beat taken by the list port.
+
+``axi_slave`` hands an access to ``csr`` with ``access_request`` and the
+registered fields ``access_write``, ``access_address[11:2]``,
+``access_wdata[31:0]`` and ``access_wstrb[3:0]``. ``csr`` answers with the
+flags ``access_taken``, ``access_finished`` and ``access_error`` and with
+``access_rdata[31:0]``, and keeps its flags until ``access_request`` falls.
+``core_up`` from ``csr`` tells the AXI side that the core is out of reset.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The figures below come from synthesis of the RTL at the slow corner,
+with the units kept as hierarchy for the count. The flat synthesis of the block
+gives 34,852 cells, 9,204 flops and 384 clock gates in 5,588 um2, with 10.5% of
+the cells in SLVT.
+
+.. list-table:: Cells by unit (``LANES`` 8)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - clock gates
+     - macros
+   * - ``vtx_in``
+     - 163
+     - 69
+     - 1
+     -
+   * - ``warp``, each of two
+     - 4,426 and 4,442
+     - 1,312
+     - 136
+     - 1
+   * - ``tri_setup``
+     - 5,266
+     - 862
+     - 10
+     -
+   * - ``tri_queue``
+     - 2,171
+     - 1,358
+     - 6
+     -
+   * - ``coverage``
+     - 5,551
+     - 831
+     - 11
+     -
+   * - ``bin_update``
+     - 11,653
+     - 3,055
+     - 74
+     - 8
+   * - ``csr``
+     - 1,410
+     - 311
+     - 8
+     -
+   * - ``axi_slave``
+     - 247
+     - 84
+     - 2
+     -
+   * - ``reset_pipe``, two
+     - 21
+     - 10
+     -
+     -
+   * - top level
+     - 63
+     -
+     -
+     -
+   * - total
+     - 35,413
+     - 9,204
+     - 384
+     - 10
+
+Layout adds 3,360 tap cells and the scan enable tree by placement, and clock
+buffers and timing repair cells (6,204 buffers and 1,158 inverters) with the
+clock tree. The layout of the flat netlist has 41,348 cells after placement and
+46,740 at the end of routing. The plan of about 50,000 placed cells therefore
+stands at about 47,000.
+
+``LANES`` is 8. With 5 lanes the flat synthesis gives 32,901 cells, about 2,000
+fewer, and no allowed value reaches 50,000 cells, so the largest is kept.
+
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbouring blocks abut ``binner``, so a port sees about 10 um of M4 or M5
+wire. At 0.18 fF/um that is 1.8 fF. Each data input is driven by the
+neighbour's port buffer, taken as ``BUFx4_ASAP7_75t_L``, with the 1.8 fF wire on
+it. Each output drives the same wire and one ``BUFx4_ASAP7_75t_L`` input of
+0.53 fF, which is 2.4 fF when rounded up. Each clock is driven by a
+``BUFx8_ASAP7_75t_L`` leaf buffer of the top's clock tree, taken as the
+strongest that the tree uses at its leaves.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the share of the period that lies outside the block. It counts from
+the mean clock arrival at the registers, and the minimum delay outside is 0. The
+time left inside is the period less the budget and the 30 ps setup uncertainty.
+The stream and AXI budgets are the targets set for the block. The resets are
+registered at their pins, so the outside takes half a period. Shift mode runs
+both clocks at 10 ns and keeps the same budgets in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside (ps)
+     - left inside (ps)
+   * - ``vtx_valid``, ``vtx_ready``, ``vtx_data``
+     - ``clk``
+     - 400
+     - 570
+   * - ``fc_valid``, ``fc_ready``, ``fc_data``
+     - ``clk``
+     - 450
+     - 520
+   * - ``lst_valid``, ``lst_ready``, ``lst_data``
+     - ``clk``
+     - 500
+     - 470
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 900
+     - 1,070
+   * - ``rst_n``
+     - ``clk``
+     - 500
+     - 470
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 1,000
+     - 970
+   * - ``scan_en``, ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 500
+     - 470
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``axi_clk``
+     - 500
+     - 1,470
+
+Floorplan and clocking
+----------------------
+
+Data flows from west to east. Vertices enter on the west edge into the warp
+units. Setup, the triangle queue and coverage lie in the middle around the
+monitor keep-out, and the tail banks with the output queue fill the east third,
+next to the list and free-chunk pins. Only the pins and macros are placed by
+script, and the timing-driven placer is left to pull the logic of each unit
+towards the pins and macros that it talks to.
+
+The figures below are from the layout of the flat netlist above. The floorplan
+step sizes the die from the netlist on every run, so they move with it.
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle, wide over tall, sized so that the synthesized cells,
+counted with their scan flops, and the ten macros fill 54% of the core. The core
+lies 1.08 um (four rows) inside the die on every side. Its height ``h`` solves
+``(1.5 (h + 2.16) - 2.16) h = area / 0.54`` and is rounded to a pair of rows
+(0.54 um). With 6,258.7 um2 of cells and 2,422.7 um2 of macros, the core is
+155.790 x 103.140 um in a die of 157.950 x 105.300 um, at 54.03%.
+
+Keep-out
+~~~~~~~~
+
+The monitor keep-out is a 12 x 12 um placement blockage with routing blockages
+on M1 to M4, centred at 35% of the die width and 40% of its height (49.283 to
+61.283 um by 36.120 to 48.120 um). The rows are cut 0.1 um clear of it, so
+their rails stay outside too. Signals on M5 to M7 pass over it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``vtx_*``
+   * - east, between the two rows of tail banks, 1 um clear of them
+     - ``lst_*``, ``fc_*``
+   * - south
+     - ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``
+
+Signals route on M2 to M7, and clocks on M4 to M7. M8 and M9 carry power only.
+
+Macros
+~~~~~~
+
+Every macro is placed unrotated (R0) and fixed. The two warp tables
+(14.63 x 6.0 um) have their pins on the west edge on M4. Their east edges lie at
+30% of the die width, just west of the keep-out, with the X table centred at 70%
+of the height and the Y table at 25%.
+
+The eight tail banks (8.36 x 33.6 um, every pin on the west edge on M4) stand in
+two rows of four against the south and north core edges of the east third.
+Banks 0 to 3 form the south row and banks 4 to 7 the north row, in that order
+from west to east, with bank 3 and bank 7 at the east core edge. A channel of
+6 um (``BANK_CHANNEL``, at least 5 um) lies west of each bank for its pins and
+its read-modify-write logic. The list and free-chunk pins are held to the band
+between the two rows, so that the output and free-chunk queues land there.
+
+Each SRAM's x position is 0.135 um modulo 0.144 um and its y position a multiple
+of 0.048 um, which puts its M4 pins on the routing tracks. Banks at 0.130 to
+0.140 um modulo 0.144 um routed clean, and those at 0.141 um and beyond left
+hundreds of faults each.
+
+.. list-table:: Macro positions (lower left corner)
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+   * - X table, Y table
+     - 32.679
+     - 70.704, 23.328
+   * - banks 0 to 3 (south)
+     - 105.255, 119.655, 134.055, 148.455
+     - 1.104
+   * - banks 4 to 7 (north)
+     - 105.255, 119.655, 134.055, 148.455
+     - 70.608
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - job
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - sparse straps that join M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - straps and the block's supply pins
+
+M6 and M8 both run horizontally, so M7 carries the straps between them. The M5
+and M6 straps are twice as dense as the platform's, which brought the drop
+estimate of the layout flow from 3.2% to 1.4% of the supply. The default via
+arrays from M6 up break the cut spacing rules, so the cuts are spread to
+0.078 um on V6 and V7 and 0.114 um on V8. Over each SRAM, M5 straps (0.12 um at
+a 2.7 um pitch) join the macro's horizontal M4 supply stripes to the core M6
+straps. The layout flow's estimate of the worst static drop is 8.5 mV on VDD and
+7.7 mV on VSS (1.35% of 0.63 V) against the 2% limit. It rests on the abstract
+SRAM model and is an estimate.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the south edge. The trees are built from
+``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L`` and ``BUFx12_ASAP7_75t_L``, with
+clock wires estimated as M5. The SRAM clock pins (18 on the ten macros) are
+taken off the nets before the tree is built, because the tree builder would give
+the SRAMs a tree of their own, clocked well before the registers that talk to
+them. Afterwards each SRAM gets a copy of the leaf buffer of its nearest flop,
+fed from the same net, so it is clocked with its neighbours.
+
+``axi_clk`` is then delayed to the insertion delay of ``clk``. Buffers go in at
+the ``axi_clk`` port until the mean arrival at its registers lies within 10 ps
+of that of ``clk`` at the slow corner. The constraints are read again after the
+tree, since the port budgets count from the mean arrival. Timing repair follows,
+with a hold margin of 10 ps.
+
+.. list-table:: Mean clock arrival at the registers
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (ps)
+     - ``axi_clk`` (ps)
+   * - slow
+     - 228.3
+     - 219.5
+   * - fast
+     - 130.8
+     - 125.5
+
+Three delay buffers brought ``axi_clk`` from 82.2 ps to 8.8 ps before ``clk`` at
+the slow corner.
+
+Scan
+~~~~
+
+Every flop is a scan flop, and every clock gate opens with ``scan_en``.
+Synthesis maps the flops to the ``DFFHQN`` family, and after the floorplan each
+is rebuilt as the ``SDFH`` flop of the same drive, with ``SE`` on ``scan_en``.
+The two masters differ in their pin count, so the flops are made again rather
+than swapped in place. The die is sized from the netlist as it will be after
+this swap.
+
+There are 8 chains, stitched by location after the first global placement, when
+the pins are fixed. Chain 0 holds the ``axi_clk`` flops and chains 1 to 7 share
+the ``clk`` flops, so no chain mixes clocks and none needs a lockup latch. The
+``clk`` flops are split by x into seven strips, which take the pins
+``scan_in[1]`` to ``scan_in[7]`` in the west-to-east order of those pins. A
+chain runs up the west half of its strip and down the east half, in serpentines
+through bands of eight rows. ``SDFH`` has
+only ``QN``, so the shifted data is inverted at each stage. ``scan_en`` drives a
+tree with one ``BUFx4_ASAP7_75t_L`` for each 32 flops and one
+``BUFx8_ASAP7_75t_L`` for each 16 of those.
+
+.. list-table:: Scan chains in the layout
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``axi_clk``
+     - 87
+   * - 1 to 7
+     - ``clk``
+     - 1,302 or 1,303 each
+
+The RTL drives ``scan_out`` with 0. The chains exist only in the netlist that
+layout writes.
