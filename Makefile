@@ -1,0 +1,120 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+TOOLS_MK ?= tools/tools.mk
+
+include $(TOOLS_MK)
+
+FLOW_NETLIST ?= build/synth/binner.v
+FLOW_SDC ?= constraints/binner.sdc
+FLOW_DIR := build/flow
+RESULTS := $(FLOW_DIR)/results
+OBJECTS := $(FLOW_DIR)/objects
+STAMPS := $(FLOW_DIR)/stamps
+PICTURES := $(FLOW_DIR)/pictures
+
+# DFFHQx4 has no scan twin, and the platform resets this list, so it is given here
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) \
+	RESULTS_DIR=$(abspath $(RESULTS)) \
+	OBJECTS_DIR=$(abspath $(OBJECTS)) \
+	REPORTS_DIR=$(abspath $(FLOW_DIR)/reports) \
+	LOG_DIR=$(abspath $(FLOW_DIR)/logs) \
+	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: synth floorplan place grt cts route final gds picture check-floorplan early clean FORCE
+
+synth: $(FLOW_NETLIST)
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+grt: $(STAMPS)/grt
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+gds: $(STAMPS)/gds
+
+# content stamps
+# A stage's stamp holds the digests of its inputs, the stamp of the stage before
+# it among them. The stage runs only when that content differs from what it last
+# ran on, never for a new date alone, and the stamp is written once it succeeds.
+define stage
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(DONT_USE_CELLS) $(OPENROAD_EXE)'; } > $$@.new
+	@if cmp -s $$@.new $$@ && [ -e $(3) ]; then rm $$@.new; \
+	else echo "$(1): inputs changed"; $(MAKE) --no-print-directory run-$(1) && mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
+	flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl,$(RESULTS)/2_floorplan.odb))
+$(eval $(call stage,place,$(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl,$(RESULTS)/3_place.def))
+$(eval $(call stage,cts,$(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call stage,grt,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb))
+$(eval $(call stage,route,$(STAMPS)/grt,$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,$(STAMPS)/route flow/final_report.tcl,$(RESULTS)/6_final.def))
+$(eval $(call stage,gds,$(STAMPS)/final,$(RESULTS)/6_final.gds))
+
+# stages
+.PHONY: run-floorplan run-place run-cts run-grt run-route run-final run-gds
+
+run-floorplan:
+	mkdir -p $(RESULTS)
+	cp $(FLOW_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+run-place:
+	$(ORFS) do-place
+	ODB_FILE=$(abspath $(RESULTS)/3_place.odb) DEF_FILE=$(abspath $(RESULTS)/3_place.def) \
+		$(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+	ODB_FILE=$(abspath $(RESULTS)/3_place.odb) VERILOG_FILE=$(abspath $(RESULTS)/3_place.v) \
+		$(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl
+
+run-cts:
+	$(ORFS) do-cts
+
+run-grt:
+	$(ORFS) do-5_1_grt
+
+run-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+run-final:
+	$(ORFS) do-finish
+
+run-gds:
+	$(ORFS) do-gds
+
+# checks
+CHECK_DEF ?= $(RESULTS)/3_place.def
+
+check-floorplan: $(STAMPS)/place
+	rm -f $(OBJECTS)/vars.*
+	$(ORFS) vars
+	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_NETLIST=$(abspath $(RESULTS)/1_2_yosys.v) \
+		FLOW_VARS=$(abspath $(OBJECTS)/vars.tcl) \
+		$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
+
+early: $(STAMPS)/place
+	signoff run signoff/binner.toml --early $(RESULTS)/3_place.def
+
+# pictures
+PICTURE_DEF ?= $(RESULTS)/3_place.def
+
+picture: $(STAMPS)/place
+	rm -f $(OBJECTS)/vars.*
+	$(ORFS) vars
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) \
+		PICTURE_FILE=$(abspath $(PICTURES)/$(basename $(notdir $(PICTURE_DEF))).png) \
+		FLOW_VARS=$(abspath $(OBJECTS)/vars.tcl) \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)

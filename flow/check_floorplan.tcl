@@ -1,0 +1,453 @@
+# the flow's settings would replace the inputs of this run, so these are read first
+set def_file $::env(CHECK_DEF)
+set netlist_file $::env(CHECK_NETLIST)
+source $::env(FLOW_VARS)
+
+# floorplan and scan targets
+set target_utilization 54.0
+set utilization_tolerance 0.5
+set target_aspect 1.5
+set keepout_size 12.0
+set keepout_center {0.35 0.40}
+set keepout_layers {M1 M2 M3 M4}
+set top_signal_layer M7
+set supply_pin_layer M9
+set minimum_channel 5.0
+set chain_clocks {axi_clk clk clk clk clk clk clk clk}
+array set pin_sides {
+  vtx_* left
+  lst_* right
+  fc_* right
+  s_axi_* bottom
+  clk bottom
+  axi_clk bottom
+  rst_n bottom
+  axi_rst_n bottom
+  scan_* bottom
+}
+
+set failures 0
+proc verdict {name passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr failures
+  }
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+
+set db [ord::get_db]
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# flow settings
+verdict settings_utilization [expr {$::env(FLOORPLAN_UTILIZATION) == $target_utilization}] \
+  "FLOORPLAN_UTILIZATION $::env(FLOORPLAN_UTILIZATION)"
+verdict settings_aspect [expr {$::env(DIE_ASPECT_RATIO) == $target_aspect}] \
+  "DIE_ASPECT_RATIO $::env(DIE_ASPECT_RATIO)"
+verdict settings_keepout [expr {$::env(KEEPOUT_SIZE) == $keepout_size \
+  && [lindex $::env(KEEPOUT_CENTER) 0] == [lindex $keepout_center 0] \
+  && [lindex $::env(KEEPOUT_CENTER) 1] == [lindex $keepout_center 1]}] \
+  "KEEPOUT_SIZE $::env(KEEPOUT_SIZE), KEEPOUT_CENTER $::env(KEEPOUT_CENTER)"
+verdict settings_channel [expr {$::env(BANK_CHANNEL) >= $minimum_channel}] \
+  "BANK_CHANNEL $::env(BANK_CHANNEL)"
+verdict settings_top_layer [expr {$::env(MAX_ROUTING_LAYER) == $top_signal_layer}] \
+  "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+
+# outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($aspect - $target_aspect) < 0.001}] \
+  [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+
+# utilization of the synthesized cells with scan flops, and the macros
+set core_x1 [$die xMax]
+set core_y1 [$die yMax]
+set core_x2 [$die xMin]
+set core_y2 [$die yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set core_x1 [expr {min($core_x1, [$box xMin])}]
+  set core_y1 [expr {min($core_y1, [$box yMin])}]
+  set core_x2 [expr {max($core_x2, [$box xMax])}]
+  set core_y2 [expr {max($core_y2, [$box yMax])}]
+}
+set core_area [expr {[um [expr {$core_x2 - $core_x1}]] * [um [expr {$core_y2 - $core_y1}]]}]
+set netlist [open $netlist_file]
+set synthesized_area 0.0
+set missing [list]
+while {[gets $netlist line] >= 0} {
+  if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(} $line -> cell name]} {
+    continue
+  }
+  if {$cell in {module input output inout wire assign}} {
+    continue
+  }
+  if {[regexp {^DFFHQNx[0-9]+_} $cell]} {
+    set cell [regsub {^DFFHQN} $cell SDFH]
+  }
+  set master [$db findMaster $cell]
+  if {$master == "NULL"} {
+    lappend missing $cell
+    continue
+  }
+  set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+close $netlist
+set utilization [expr {100.0 * $synthesized_area / $core_area}]
+verdict utilization [expr {[llength $missing] == 0 \
+  && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "%.1f um2 in a core of %.1f um2, %.2f%%%s" $synthesized_area $core_area $utilization \
+    [expr {[llength $missing] ? ", unknown cells [lsort -unique $missing]" : ""}]]
+
+# keep-out
+set half [expr {$keepout_size * $dbu / 2.0}]
+set mid_x [expr {[$die xMin] + [lindex $keepout_center 0] * [$die dx]}]
+set mid_y [expr {[$die yMin] + [lindex $keepout_center 1] * [$die dy]}]
+set keepout [list [expr {$mid_x - $half}] [expr {$mid_y - $half}] \
+  [expr {$mid_x + $half}] [expr {$mid_y + $half}]]
+proc same_box {box reference} {
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] expected $reference {
+    if {abs($value - $expected) > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc overlaps {x1 y1 x2 y2} {
+  global keepout
+  lassign $keepout kx1 ky1 kx2 ky2
+  return [expr {$x1 < $kx2 && $x2 > $kx1 && $y1 < $ky2 && $y2 > $ky1}]
+}
+
+set placement_blockage 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [same_box [$blockage getBBox] $keepout]} {
+    set placement_blockage 1
+  }
+}
+set blocked_layers [list]
+foreach obstruction [$block getObstructions] {
+  if {[same_box [$obstruction getBBox] $keepout]} {
+    lappend blocked_layers [[[$obstruction getBBox] getTechLayer] getName]
+  }
+}
+set intruders [list]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    lappend intruders [$inst getName]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    lappend intruders "row [$row getName]"
+  }
+}
+verdict keepout_cells [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells or rows inside [lrange $intruders 0 4]"
+
+# wire shapes of a net, vias by their metal layers
+proc net_shapes {net} {
+  set shapes [list]
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          foreach via_box [$sbox getViaBoxes] {
+            lappend shapes [list [[$via_box getTechLayer] getName] \
+              [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+          }
+        } else {
+          lappend shapes [list [[$sbox getTechLayer] getName] \
+            [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    return $shapes
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set keepout_shapes [list]
+set high_signals [list]
+set routed_nets 0
+foreach net [$block getNets] {
+  set shapes [net_shapes $net]
+  if {[llength $shapes] > 0 && ![$net isSpecial]} {
+    incr routed_nets
+  }
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in $keepout_layers && [overlaps $x1 $y1 $x2 $y2]} {
+      lappend keepout_shapes "[$net getName] on $layer"
+    }
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {![$net isSpecial] && $level > $top_level} {
+      lappend high_signals "[$net getName] on $layer"
+    }
+  }
+}
+verdict keepout_shapes [expr {[llength $keepout_shapes] == 0}] \
+  "[llength $keepout_shapes] shapes on M1 to M4 inside, $routed_nets signal nets routed [lrange [lsort -unique $keepout_shapes] 0 4]"
+
+# The final report of the flow deletes routing blockages before it writes its
+# layout, so a routed layout is held to its shapes alone.
+set unblocked [list]
+foreach layer $keepout_layers {
+  if {$layer ni $blocked_layers} {
+    lappend unblocked $layer
+  }
+}
+verdict keepout_blockages [expr {$placement_blockage && ([llength $unblocked] == 0 || $routed_nets > 0)}] \
+  [format "12 x 12 um at %.3f %.3f, placement %s, routing missing on {%s}%s" \
+    [um [lindex $keepout 0]] [um [lindex $keepout 1]] \
+    [expr {$placement_blockage ? "found" : "missing"}] $unblocked \
+    [expr {$routed_nets > 0 ? ", routed" : ""}]]
+
+# pins
+set misplaced [list]
+set high_pins [list]
+set supply_pins [list]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[[$bterm getNet] isSpecial]} {
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        lappend supply_pins [[$box getTechLayer] getName]
+      }
+    }
+    continue
+  }
+  set side ""
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high_pins $name
+      }
+      if {[$box xMin] == [$die xMin]} {
+        set side left
+      } elseif {[$box xMax] == [$die xMax]} {
+        set side right
+      } elseif {[$box yMin] == [$die yMin]} {
+        set side bottom
+      } elseif {[$box yMax] == [$die yMax]} {
+        set side top
+      }
+    }
+  }
+  set expected ""
+  foreach pattern [array names pin_sides] {
+    if {[string match $pattern $name]} {
+      set expected $pin_sides($pattern)
+    }
+  }
+  if {$side == "" || $side != $expected} {
+    lappend misplaced "$name on '$side', wanted '$expected'"
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
+set supply_layers [lsort -unique $supply_pins]
+verdict supply_pins [expr {$supply_layers == $supply_pin_layer}] "supply pins on {$supply_layers}"
+verdict top_signal_layer [expr {[llength $high_pins] == 0 && [llength $high_signals] == 0}] \
+  "signal pins and wires above $top_signal_layer: [lrange [concat $high_pins [lsort -unique $high_signals]] 0 4]"
+
+# macros
+set grid [expr {round([$tech getManufacturingGrid])}]
+if {$grid <= 0} {
+  set grid 1
+}
+set bad_macros [list]
+set macros [list]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY} || $x % $grid != 0 || $y % $grid != 0 \
+      || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend bad_macros "[$inst getName] [$inst getOrient] at [um $x] [um $y]"
+  }
+}
+verdict macros [expr {[llength $macros] == 10 && [llength $bad_macros] == 0}] \
+  "[llength $macros] macros, [llength $bad_macros] off grid, turned or outside the die [lrange $bad_macros 0 2]"
+
+set narrow [list]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] != "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other == $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
+    if {[$other_box xMax] <= [$box xMin] && $gap < $minimum_channel} {
+      lappend narrow [format "%s %.2f um" [$inst getName] $gap]
+    }
+  }
+}
+verdict bank_channels [expr {[llength $narrow] == 0}] "[llength $narrow] banks with a narrow west channel [lrange $narrow 0 2]"
+
+# scan chains
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+proc clock_port {net} {
+  while {$net != "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] == 1 ? [[lindex $ports 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+# scan inputs and scan outputs reached from a net through buffers and inverters
+proc next_links {net} {
+  set found [list]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin == "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain [dict create]
+set chain_faults [list]
+set chain_lengths [list]
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set length 0
+  set clocks [list]
+  if {$port == "NULL" || [$port getNet] == "NULL"} {
+    lappend chain_faults "chain $chain has no scan_in"
+    lappend chain_lengths 0
+    continue
+  }
+  set net [$port getNet]
+  while {1} {
+    set links [next_links $net]
+    if {[llength $links] != 1} {
+      lappend chain_faults "chain $chain forks or breaks after $length flops: $links"
+      break
+    }
+    set link [lindex $links 0]
+    if {$link == "scan_out\[$chain\]"} {
+      break
+    }
+    if {[string match scan_out* $link] || [dict exists $on_chain $link]} {
+      lappend chain_faults "chain $chain runs into $link"
+      break
+    }
+    dict set on_chain $link $chain
+    incr length
+    lappend clocks [clock_port [[$link findITerm CLK] getNet]]
+    set net [[$link findITerm QN] getNet]
+    if {$net == "NULL"} {
+      lappend chain_faults "chain $chain ends open"
+      break
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {$clocks != [lindex $chain_clocks $chain]} {
+    lappend chain_faults "chain $chain is clocked by {$clocks}"
+  }
+  lappend chain_lengths $length
+}
+set flops 0
+set off_chain [list]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    incr flops
+    if {![dict exists $on_chain $inst]} {
+      lappend off_chain [$inst getName]
+    }
+  }
+}
+verdict scan_chains [expr {[llength $chain_faults] == 0}] \
+  "lengths {$chain_lengths} [lrange $chain_faults 0 3]"
+verdict scan_coverage [expr {[llength $off_chain] == 0}] \
+  "$flops flops, [llength $off_chain] off the chains [lrange $off_chain 0 4]"
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
