@@ -59,5 +59,6 @@ eqcheck: $(EQ_NETLIST)
 	{ cat tools/eqcheck/binner.yaml; echo "threads: $(EQ_THREADS)"; echo "liberty_files: [$(EQ_LIBERTY)]"; } > $(EQ_DIR)/binner.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config binner.yaml
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
+equivalence: eqcheck
 synth: $(SYNTH_NETLIST)
