@@ -118,3 +118,8 @@ picture: $(STAMPS)/place
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
