@@ -125,13 +125,21 @@ foreach chain [lsort -integer [array names chains]] {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port disconnect
-  $port connect $net
   if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] <= 1} {
     foreach iterm [$old_net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $old_net
   }
+
+  # the last flop also feeds its own logic, so the port gets a buffer of its own
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+  $buffer setLocation {*}[[lindex $chains($chain) end] getLocation]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   utl::info FLW 941 "scan chain $chain: [llength $chains($chain)] flops"
 }
 
