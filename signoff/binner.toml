@@ -32,6 +32,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
 
+[[allow]]
+what = "constant_output"
+names = [
+  "lst_data[56]",
+  "lst_data[57]",
+  "lst_data[58]",
+  "lst_data[59]",
+  "lst_data[60]",
+  "lst_data[61]",
+  "lst_data[62]",
+  "lst_data[63]",
+  "lst_data[120]",
+  "lst_data[121]",
+  "lst_data[122]",
+  "lst_data[123]",
+  "lst_data[124]",
+  "lst_data[125]",
+  "lst_data[126]",
+  "s_axi_bresp[0]",
+  "s_axi_rresp[0]",
+]
+reason = "entry bits 62 to 56 are zero and bit 63 of entry 0 is always set; AXI answers are OKAY or SLVERR, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "vtx_data[57]",
+  "vtx_data[58]",
+  "vtx_data[59]",
+  "vtx_data[60]",
+  "vtx_data[61]",
+  "vtx_data[62]",
+  "vtx_data[63]",
+]
+reason = "AXI addresses are word addresses, no register holds data bits 31 to 28, and vertex bits 63 to 57 are reserved"
+
 [power]
 workload = "test=workload"
 
