@@ -4,6 +4,8 @@ TOOLS_MK ?= tools/tools.mk
 
 include $(TOOLS_MK)
 
+.DEFAULT_GOAL := all
+
 FLOW_NETLIST ?= build/synth/binner.v
 FLOW_SDC ?= constraints/binner.sdc
 FLOW_DIR := build/flow
@@ -123,3 +125,11 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# whole build and sign-off
+.PHONY: all signoff
+all: gds
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(RESULTS)/6_final.def
+
+signoff: all
+	signoff run signoff/binner.toml

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+are the sign-off command's figures at the slow and fast corners where a sign-off
+run was made, else the flow's own. Overflow is global routing's, DRC the
+detailed router's count. Area is the standard-cell area after routing, without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist from
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - record
+   * - 1
+     - commit 526095e
+     - GDS, sign-off of timing, layout and logic
+     - +25.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,080
+     - ``run01_first_pass.rst``
