@@ -133,3 +133,4 @@ all: gds
 
 signoff: all
 	signoff run signoff/binner.toml
+include scripts/checks.mk

@@ -1,0 +1,116 @@
+CHECKS_DIR := build/checks
+CHECKS_RESULTS ?= build/flow/results
+CHECK_TIMEOUT ?= 1800
+GATE_SIM ?= tools/verilate.sh
+SIMULATE ?= tools/simulate.sh
+MACRO_MODELS := tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv
+
+.PHONY: own-checks check-power check-slvt check-scan check-xprop check-outline
+
+# every check runs, and the list of failures comes last
+OWN_CHECKS := check-outline check-slvt check-xprop check-scan check-power
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks"
+
+# cell models at every Vt
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/cell_models.py $@
+
+# outline and utilization
+check-outline: check-floorplan
+	@echo "PASS check-outline"
+
+# SLVT share
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECKS_RESULTS)/6_final.def
+
+# scan shift
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_NETLIST ?= $(CHECKS_RESULTS)/3_place.v
+
+check-scan: $(CELL_MODELS)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/plusargs.txt; traced=$$?; \
+	$(GATE_SIM) $(SCAN_DIR)/obj scan_shift_tb $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) \
+	  scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || tail -20 $(SCAN_DIR)/build.log; \
+	timeout $(CHECK_TIMEOUT) $(SCAN_DIR)/obj/scan_shift_tb +verilator+rand+reset+2 $$(cat $(SCAN_DIR)/plusargs.txt) \
+	  > $(SCAN_DIR)/sim.log 2>&1; shifted=$$?; \
+	grep -v '^- ' $(SCAN_DIR)/sim.log; \
+	if [ $$traced -eq 0 ] && [ $$shifted -eq 0 ] && grep -q '^PASS check-scan' $(SCAN_DIR)/sim.log; then \
+	  echo "PASS check-scan"; \
+	else \
+	  echo "FAIL check-scan"; exit 1; \
+	fi
+
+# four-state reset of the RTL and the synthesized netlist
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_NETLIST ?= build/synth/binner.v
+XPROP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+check-xprop: $(CELL_MODELS)
+	mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(XPROP_RTL) tb/models/icg_cell.sv $(MACRO_MODELS) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(XPROP_NETLIST) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/netlist.f
+	@failed=""; \
+	for design in rtl netlist; do \
+	  echo "$$design:"; \
+	  timeout $(CHECK_TIMEOUT) $(SIMULATE) $(XPROP_DIR)/$$design.f xprop_tb 1 > $(XPROP_DIR)/$$design.log 2>&1 \
+	    && grep -q '^PASS check-xprop' $(XPROP_DIR)/$$design.log || failed="$$failed $$design"; \
+	  grep -v '^- ' $(XPROP_DIR)/$$design.log | tail -20; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-xprop:$$failed"; exit 1; fi; \
+	echo "PASS check-xprop"
+
+# standard-cell power at TT
+# The netlist and parasitics are copied together, so that a layout run that
+# rewrites the results cannot pair one run's netlist with another's parasitics.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_RUNS := workload quarter idle
+POWER_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+POWER_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+POWER_SDC ?= constraints/func.sdc
+POWER_BENCH := tb/binner_tb.sv $(wildcard tb/*.svh) scripts/power_dump.sv
+
+$(POWER_DIR)/final.v: $(POWER_NETLIST) $(POWER_SPEF)
+	mkdir -p $(@D)
+	cp $(POWER_SPEF) $(POWER_DIR)/final.spef
+	cp $(POWER_NETLIST) $@
+
+$(POWER_DIR)/obj/power_dump: $(POWER_DIR)/final.v $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)
+	rm -rf $(POWER_DIR)/obj
+	$(GATE_SIM) $(POWER_DIR)/obj power_dump --trace --trace-underscore --trace-depth 3 -Itb \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DIR)/final.v tb/binner_tb.sv scripts/power_dump.sv \
+	  > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
+
+# the activity counts only if the bench passes on the netlist
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_dump
+	timeout $(CHECK_TIMEOUT) $< +test=$* +verilator+rand+reset+2 +vcd=$@.part > $(POWER_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/$*.log; rm -f $@.part; exit 1; }
+	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL check-power: bench $* fails on the netlist"; exit 1; }
+	mv $@.part $@
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/%.vcd scripts/power_window.py
+	python3 scripts/power_window.py $* $(POWER_DIR)/$*.log $< > $@.part
+	mv $@.part $@
+
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.window scripts/power.tcl $(POWER_SDC)
+	set -- $$(cat $<); \
+	POWER_NETLIST=$(POWER_DIR)/final.v POWER_SPEF=$(POWER_DIR)/final.spef POWER_SDC=$(POWER_SDC) \
+	POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=power_dump/bench/dut POWER_BEGIN=$$1 POWER_END=$$2 \
+	POWER_OUT=$(POWER_DIR)/$* FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/power.tcl \
+	  > $(POWER_DIR)/$*.sta.log 2>&1 || { tail -20 $(POWER_DIR)/$*.sta.log; rm -f $@; exit 1; }
+
+.PRECIOUS: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window
+
+check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
+	python3 scripts/power_ratios.py $(POWER_DIR)
