@@ -30,3 +30,13 @@ fill.
      - 0
      - 7,080
      - ``run01_first_pass.rst``
+   * - 2
+     - commit 526095e
+     - GDS, sign-off of timing, layout and logic
+     - +21.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,063
+     - ``run02_port_buffers.rst``
