@@ -146,3 +146,14 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - The bypass compares word addresses and forwards the whole written word.
        The SRAM model returns corrupted data on such a read.
      - ``test=random``, ``test=tiled`` and the unit test of the bin update
+   * - S6 AXI response across a core reset
+     - A write or read response that is offered on ``BVALID`` or ``RVALID``
+       when ``rst_n`` falls is withdrawn for the length of the core reset and
+       offered again afterwards, because the AXI handshake flops take a reset
+       stage that follows both resets. AXI allows a valid to fall before its
+       handshake only on a reset of the AXI interface itself.
+     - medium
+     - Open. The response flops must take the ``axi_rst_n`` stage alone while
+       the ready flops keep both. Found by reading the RTL after the bench
+       passed; the bench accepts the withdrawal as the interface states it.
+     - ``test=resets`` (to be tightened with the fix)
