@@ -28,6 +28,8 @@ module bin_hit_fifo #(
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [PRIM_WIDTH-1:0] prims [DEPTH];
   logic [DEPTH-1:0]      entry_clock;
+  logic                  pointer_update;
+  logic                  pointer_clock;
 
   // an entry stays until its update writes the tail, and the write stage
   // reads the primitive from here
@@ -52,7 +54,19 @@ module bin_hit_fifo #(
   end
 
   // one-hot pointers for a short head read
-  always_ff @(posedge clk) begin
+  // The pointers are clocked only in a cycle that loads them, because all
+  // eight queues sit empty while the binner idles. Their gate takes the load
+  // condition itself, unregistered, as the entry gates take push.
+  assign pointer_update = !rst_n || discard || push || issue || commit;
+
+  clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_update),
+    .test_enable(test_en),
+    .gated_clk(pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (!rst_n || discard) begin
       write_select <= DEPTH'(1);
       issue_select <= DEPTH'(1);

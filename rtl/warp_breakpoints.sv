@@ -9,6 +9,19 @@ module warp_breakpoints (
 );
 
   logic [63:0] word_select;
+  logic        store_clk;
+
+  // store clock
+  // The byte gates are clocked through this gate, so their clock pins rest
+  // between configuration writes. Write must stay a flop output, high only in
+  // the cycle before the write lands, because this gate sits near the root of
+  // the tree and its enable has little time.
+  clock_gate u_store_gate (
+    .clk        (clk),
+    .enable     (write),
+    .test_enable(test_en),
+    .gated_clk  (store_clk)
+  );
 
   // word decode
   always_comb begin
@@ -23,7 +36,7 @@ module warp_breakpoints (
       logic [7:0] stored;
 
       clock_gate u_gate (
-        .clk        (clk),
+        .clk        (store_clk),
         .enable     (word_select[word] & strobe[lane]),
         .test_enable(test_en),
         .gated_clk  (byte_clk)
