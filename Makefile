@@ -131,6 +131,11 @@ ci:
 all: gds
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(RESULTS)/6_final.def
 
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	signoff run signoff/binner.toml
+	status=0; \
+	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 include scripts/checks.mk
