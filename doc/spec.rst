@@ -523,7 +523,11 @@ Warp configuration port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each warp unit holds its 64 breakpoints in flops, with one clock gate per byte
-(128 gates), so a strobed write needs no hold multiplexer. ``csr`` sends an
+(128 gates), so a strobed write needs no hold multiplexer. The byte gates are
+clocked through one store gate, enabled by the registered write of the
+configuration port, so their clock pins rest between configuration writes.
+Without it the 256 byte gates of both units held idle standard-cell power at
+0.195 of full load against the limit of 0.15. ``csr`` sends an
 access to one unit with ``cfg_valid_x`` or ``cfg_valid_y``. The unit applies it
 in the cycle after it accepts it, and a table access reaches the SRAM in the
 cycle after that. ``cfg_done`` pulses 4 cycles after acceptance, with
@@ -905,6 +909,16 @@ a 2.7 um pitch) join the macro's horizontal M4 supply stripes to the core M6
 straps. The layout flow's estimate of the worst static drop is 8.5 mV on VDD and
 7.7 mV on VSS (1.35% of 0.63 V) against the 2% limit. It rests on the abstract
 SRAM model and is an estimate.
+
+Clock gating
+~~~~~~~~~~~~
+
+Pipeline registers are gated by the valid bit of the stage before them, taken
+from a flop, and configuration and queue entries by their write enables. Each
+hit queue's pointers are gated by their own load condition (push, issue, commit
+or discard). That enable is combinational, unlike the others, and it is timed
+like the entry gates that take push. At idle only the tree to the gates, the
+valid bits and the command logic toggle.
 
 Clock trees
 ~~~~~~~~~~~
