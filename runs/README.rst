@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+``signoff.csv`` holds the figures of run 3, written by the sign-off command's
+record option. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -40,3 +41,13 @@ fill.
      - 0
      - 7,063
      - ``run02_port_buffers.rst``
+   * - 3
+     - commit 0b4707a, clean clone
+     - GDS, whole sign-off and own checks
+     - +19.6
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 7,115
+     - ``run03_signoff.rst``

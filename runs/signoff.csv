@@ -1,0 +1,23 @@
+name,figure,value
+binner,bench_cycles,8764
+binner,bench_first_write_max,17
+binner,bench_idle_end_ns,3605
+binner,bench_idle_start_ns,1605
+binner,bench_large_small_delay,143
+binner,bench_six_bin_first_write_max,16
+binner,bench_six_bin_rate,0.986
+binner,bench_tiled_first_write_max,16
+binner,bench_tiled_rate,1
+binner,bench_vertex_rate,1
+binner,cell_area_um2,7016.61
+binner,core_area_um2,16068.2
+binner,die_area_um2,16632.1
+binner,excepted_endpoints,0
+binner,exceptions,2
+binner,hold_slack_ns,0.002905
+binner,period_ns,1
+binner,power_mw,54.3288
+binner,setup_slack_ns,0.019566
+binner,synth_cells,34891
+binner,timed_endpoints,39262
+binner,wire_length_um,247440
