@@ -796,6 +796,9 @@ lies 1.08 um (four rows) inside the die on every side. Its height ``h`` solves
 (0.54 um). With 6,258.7 um2 of cells and 2,422.7 um2 of macros, the core is
 155.790 x 103.140 um in a die of 157.950 x 105.300 um, at 54.03%.
 
+At RTL freeze (commit 0b4707a) the outline is a die of 157.950 x 105.300 um
+(16,632 um2) around a core of 155.790 x 103.140 um (16,068 um2).
+
 Keep-out
 ~~~~~~~~
 
