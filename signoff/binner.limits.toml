@@ -63,3 +63,9 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_vertex_rate"
 min = 1.0
+
+# outline at RTL freeze: 54% utilization in a 3:2 rectangle, 157.95 x 105.30 um
+[[goal]]
+figure = "die_area_um2"
+min = 16620.0
+max = 16645.0
