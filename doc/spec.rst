@@ -783,21 +783,23 @@ next to the list and free-chunk pins. Only the pins and macros are placed by
 script, and the timing-driven placer is left to pull the logic of each unit
 towards the pins and macros that it talks to.
 
-The figures below are from the layout of the flat netlist above. The floorplan
-step sizes the die from the netlist on every run, so they move with it.
+The figures below are from the layout of the flat netlist above.
 
 Outline
 ~~~~~~~
 
-The die is a 3:2 rectangle, wide over tall, sized so that the synthesized cells,
-counted with their scan flops, and the ten macros fill 54% of the core. The core
-lies 1.08 um (four rows) inside the die on every side. Its height ``h`` solves
-``(1.5 (h + 2.16) - 2.16) h = area / 0.54`` and is rounded to a pair of rows
-(0.54 um). With 6,258.7 um2 of cells and 2,422.7 um2 of macros, the core is
-155.790 x 103.140 um in a die of 157.950 x 105.300 um, at 54.03%.
+The die is a 3:2 rectangle, wide over tall, of 157.950 x 105.300 um (16,632
+um2), with the core 1.08 um (four rows) inside it on every side, 155.790 x
+103.140 um (16,068 um2). The outline was sized at RTL freeze (commit 0b4707a)
+so that the synthesized cells, counted with their scan flops, and the ten macros
+filled 54% of the core. The core height ``h`` then solved
+``(1.5 (h + 2.16) - 2.16) h = area / 0.54``, rounded to a pair of rows (0.54
+um), with 6,258.7 um2 of cells and 2,422.7 um2 of macros (54.03%).
 
-At RTL freeze (commit 0b4707a) the outline is a die of 157.950 x 105.300 um
-(16,632 um2) around a core of 155.790 x 103.140 um (16,068 um2).
+The floorplan takes this outline as fixed (``DIE_AREA`` and ``CORE_AREA``), so
+later changes to the RTL move the utilization and not the die. The floorplan
+step and the floorplan check both report the utilization against the 54% that
+sized it, and the check fails on any other outline.
 
 Keep-out
 ~~~~~~~~

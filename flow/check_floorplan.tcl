@@ -4,9 +4,9 @@ set netlist_file $::env(CHECK_NETLIST)
 source $::env(FLOW_VARS)
 
 # floorplan and scan targets
-set target_utilization 54.0
-set utilization_tolerance 0.5
-set target_aspect 1.5
+set frozen_die {157.950 105.300}
+set frozen_core {1.080 1.080 156.870 104.220}
+set sized_utilization 54.0
 set keepout_size 12.0
 set keepout_center {0.35 0.40}
 set keepout_layers {M1 M2 M3 M4}
@@ -55,10 +55,21 @@ proc um {value} {
 }
 
 # flow settings
-verdict settings_utilization [expr {$::env(FLOORPLAN_UTILIZATION) == $target_utilization}] \
-  "FLOORPLAN_UTILIZATION $::env(FLOORPLAN_UTILIZATION)"
-verdict settings_aspect [expr {$::env(DIE_ASPECT_RATIO) == $target_aspect}] \
-  "DIE_ASPECT_RATIO $::env(DIE_ASPECT_RATIO)"
+proc same_numbers {first second} {
+  if {[llength $first] != [llength $second]} {
+    return 0
+  }
+  foreach a $first b $second {
+    if {![string is double -strict $a] || abs($a - $b) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+verdict settings_die [same_numbers $::env(DIE_AREA) [concat 0 0 $frozen_die]] \
+  "DIE_AREA $::env(DIE_AREA)"
+verdict settings_core [same_numbers $::env(CORE_AREA) $frozen_core] \
+  "CORE_AREA $::env(CORE_AREA)"
 verdict settings_keepout [expr {$::env(KEEPOUT_SIZE) == $keepout_size \
   && [lindex $::env(KEEPOUT_CENTER) 0] == [lindex $keepout_center 0] \
   && [lindex $::env(KEEPOUT_CENTER) 1] == [lindex $keepout_center 1]}] \
@@ -69,9 +80,9 @@ verdict settings_top_layer [expr {$::env(MAX_ROUTING_LAYER) == $top_signal_layer
   "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
 
 # outline
-set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($aspect - $target_aspect) < 0.001}] \
-  [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+verdict outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [same_numbers $die_size $frozen_die]}] \
+  [format "die %.3f x %.3f um, frozen %s" {*}$die_size $frozen_die]
 
 # utilization of the synthesized cells with scan flops, and the macros
 set core_x1 [$die xMax]
@@ -108,9 +119,12 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * $synthesized_area / $core_area}]
-verdict utilization [expr {[llength $missing] == 0 \
-  && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f um2 in a core of %.1f um2, %.2f%%%s" $synthesized_area $core_area $utilization \
+set core_box [list [um $core_x1] [um $core_y1] [um $core_x2] [um $core_y2]]
+verdict core [same_numbers $core_box $frozen_core] \
+  [format "rows span %.3f %.3f %.3f %.3f um" {*}$core_box]
+verdict utilization [expr {[llength $missing] == 0}] \
+  [format "%.1f um2 in a core of %.1f um2, %.2f%% (the outline was sized at %.0f%%)%s" \
+    $synthesized_area $core_area $utilization $sized_utilization \
     [expr {[llength $missing] ? ", unknown cells [lsort -unique $missing]" : ""}]]
 
 # keep-out

@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export FLOORPLAN_UTILIZATION = 54
-export DIE_ASPECT_RATIO = 1.5
-export DIE_MARGIN = 1.08
+# outline at RTL freeze, sized then for 54% utilization in a 3:2 rectangle
+export DIE_AREA = 0 0 157.950 105.300
+export CORE_AREA = 1.080 1.080 156.870 104.220
 export KEEPOUT_SIZE = 12
 export KEEPOUT_CENTER = 0.35 0.40
 export BANK_CHANNEL = 6
