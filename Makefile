@@ -56,7 +56,7 @@ endef
 $(eval $(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,$(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl,$(RESULTS)/3_place.def))
-$(eval $(call stage,cts,$(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call stage,cts,$(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl,$(RESULTS)/4_cts.odb))
 $(eval $(call stage,grt,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb))
 $(eval $(call stage,route,$(STAMPS)/grt,$(RESULTS)/5_route.odb))
 $(eval $(call stage,final,$(STAMPS)/route flow/final_report.tcl,$(RESULTS)/6_final.def))

@@ -86,6 +86,8 @@ dict for {key iterms} $pins_by_sram {
   utl::info FLW 952 "[lindex $key 0] clocked by $name beside [$leaf_buffer getName]"
 }
 
+source [file dirname $::env(POST_CTS_TCL)]/scan_restitch.tcl
+
 estimate_parasitics -placement
 
 # constraints again, now against the built tree
@@ -119,7 +121,15 @@ foreach corner {slow fast} {
 }
 
 report_clock_skew
+
+# hold repair with the HB delay cells
+# The platform bars every *xp* cell, the HB delay cells with them. They are
+# freed for this repair alone, so that placement and setup repair never use
+# them as buffers.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

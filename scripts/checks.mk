@@ -35,7 +35,7 @@ check-slvt:
 
 # scan shift
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_NETLIST ?= $(CHECKS_RESULTS)/3_place.v
+SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 
 check-scan: $(CELL_MODELS)
 	rm -rf $(SCAN_DIR)
