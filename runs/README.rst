@@ -51,3 +51,13 @@ fill.
      - 0
      - 7,115
      - ``run03_signoff.rst``
+   * - 4
+     - RTL of commit 0b4707a, flow of commit 5a26c5e
+     - GDS, sign-off of timing
+     - +21.1
+     - 0
+     - +9.6
+     - 5 gcells, one track each
+     - 0
+     - 6,830
+     - ``run04_hold.rst``
