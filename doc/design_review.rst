@@ -17,13 +17,17 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - fix or reason for none
      - covered by
    * - R1 six-bin stream
-     - Triangles of 2 x 3 bins, one every three cycles, fill the two-entry list
-       stream, and each 63 primitives of a bin add a link, so 189 input cycles
-       need 192 output cycles (0.984 vertex per cycle).
+     - Triangles of 2 x 3 bins, one every three cycles, bring six primitive
+       entries and 6/63 of a link entry in every three cycles against the list
+       stream's two entries a cycle, so 189 input cycles need 192 output cycles
+       (0.984 vertex per cycle).
      - high
      - None inside the block fits the links into two entries a cycle. The case
-       stays open with its figure. The sustained run is a mix within the stated
-       limits and must show 1.0.
+       stays open with its figure. Run 3 measured 0.986 vertex per cycle against
+       the bound of 0.984. The rate is counted from the first to the last vertex
+       taken, and the entries of the last triangles leave after that, so a
+       finite run reads slightly above the steady state. The sustained run is a
+       mix within the stated limits and must show 1.0.
      - ``test=six_bin`` prints ``six_bin_rate``; ``test=workload`` prints
        ``vertex_rate``
    * - R2 reset of one side
@@ -47,8 +51,22 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        after its third vertex.
      - high
      - The 26-cycle bound is stated for triangles behind triangles within the
-       limits, and the added delay behind a larger one is stated. The bench
-       asserts the bound on every such triangle.
+       limits, and the added delay behind larger ones is stated. Coverage takes
+       triangles in order and a hit row is taken only while at most 8 hits wait
+       for issue, so a triangle's row enters the hit queues only after nearly
+       every hit of the triangles ahead of it has been issued. The bin update
+       issues two a cycle, so the added delay is about half the updates issued
+       ahead. A 32 x 8-bin triangle of ``test=large_small`` makes 148 to 155
+       hits, and a one-bin triangle just behind it waits 72 cycles more (144
+       updates). Where the triangle queue has stalled the vertex stream, a
+       one-bin triangle sharing a bin with a large one is taken with most of
+       the large triangle before and all of its own large one ahead of it, and
+       waits 143 cycles more (281 updates in 144 cycles), the figure of run 3.
+       A one-bin triangle that misses the large one, taken 3 cycles later,
+       waits 2 or 3 cycles less. The bench asserts the bound on every triangle
+       within the limits that has no work queued ahead, and in
+       ``test=large_small`` 26 cycles plus the coverage and port cycles queued
+       ahead.
      - ``test=workload``, ``test=six_bin``, ``test=tiled``,
        ``test=large_small``
    * - R5 four lanes

@@ -189,26 +189,70 @@ at one vertex per cycle.
 Latency is counted in ``clk`` cycles from cycle 0, in which the third vertex of
 a triangle is in the input flops (the cycle after the edge that takes it), to
 the cycle in which the list port takes the triangle's first primitive entry.
-With nothing queued ahead, the first entry leaves in cycle 16.
+With nothing queued, the first entry leaves in cycle 16. Warp and setup never
+stall and write the triangle into its queue at the end of cycle 10. Coverage
+takes it and tests its first row in cycle 11, the bin update takes the hit row
+in cycle 12, the scheduler grants the first update in cycle 13, the tail is read
+in cycle 14 and written in cycle 15, when the entries are formed, and the output
+register offers the first entry in cycle 16.
 
-The first list write of a triangle leaves within 26 cycles when ``lst_ready`` is
-high, a free chunk is offered whenever one is needed, and every triangle ahead
+With work queued ahead, the first write leaves in cycle
+
+``16 + (r - 12) + (g - r - 1) + w``
+
+where ``r`` is the cycle in which the triangle's first hit row is taken, ``g``
+the cycle in which its first update is granted, and ``w`` the cycles that its
+first entry waits behind other entries after the earliest cycle ``g + 3``. Each
+term is bounded by a rule of the bin update:
+
+* The scheduler grants an update only while the entries in the output queue,
+  two for the output register, two for each update granted in the previous
+  cycle, the entries formed in this cycle and two for each update granted now
+  fit in 14. At most 12 entries are therefore ahead of the first entry when its
+  update is granted. They are all formed by cycle ``g + 2``, and the port takes
+  two a cycle while ``lst_ready`` is high, so the first entry leaves by cycle
+  ``g + 6`` and ``w`` is at most 3. Links are counted here as entries.
+* A hit row is taken only while at most 8 hits wait for issue. The scheduler
+  grants the oldest heads first, and the triangle's first hit is granted once
+  at most one older hit waits. At two grants a cycle from cycle ``r + 1``, the
+  8 older hits are granted within 4 cycles, so ``g - r - 1`` is at most 4.
+* A triangle that touches at most six bins in at most three rows takes at most
+  three coverage cycles, and triangles arrive at least three cycles apart. The
+  row of a triangle behind such triangles is therefore offered in cycle 12,
+  and ``r - 12`` is 0 when every row ahead of it was taken as it was offered.
+
+The first list write of a triangle leaves within 26 cycles when ``lst_ready``
+is high, a free chunk is offered whenever one is needed, every triangle ahead
 of it touches at most six bins in at most three rows and makes at most six
-entries. Such a stream leaves coverage no backlog, so the triangle's first hit
-row is offered in cycle 12 and taken then unless the hit queues are full. A hit
-row is taken only while at most 8 hits wait for issue, and updates are issued
-only while the output queue, its output register and the updates in flight hold
-at most 14 entries. At most 22 entries therefore leave ahead of the row's first
-entry, one more for each of the waiting hits that crosses into a new chunk. At
-two entries a cycle they take 11 cycles of the port from cycle 12, which puts
-the first write in cycle 23 when the port never idles. Links among the waiting
-hits and cycles in which bank conflicts leave the port idle come out of the
-remaining 3 cycles. The testbench asserts the limit on every triangle that meets
-these conditions.
+entries, and no work is left queued ahead of it. The three rules give cycle 23
+for a triangle whose hit row is taken when offered and whose older hits are
+granted two a cycle. The remaining 3 cycles are a margin for cycles with fewer
+than two grants before the triangle's own. A cycle is lost when fewer than two
+older hits are eligible in distinct banks, when links among the older hits
+have filled the output queue, when a crossing waits for a pointer and closes
+its bank, or when a waiting crossing resumes alone in slot 0. A stream within
+the conditions can offer two entries a cycle, the port's full rate, so it never
+works off a lost cycle by itself, and a row that is not taken when offered
+moves ``r`` beyond 12. The derivation does not bound these cases, and the limit
+rests on the testbench for them.
 
-Behind a larger triangle, the wait grows by the larger triangle's extra coverage
-cycles and extra output cycles, since a triangle that shares a bin with it must
-keep list order.
+The testbench asserts the limit on each triangle whose ten predecessors meet
+the conditions and for which a running count shows no work queued ahead. The
+count charges each triangle with its coverage cycles (rows times the column
+groups of 5 lanes), its update cycles (half its bins, or the most bins in one
+bank if that is more) and its port cycles (half its entries, links included),
+and takes the arrival gaps off each. The measured maximum is 17 cycles in the
+sustained mix, with 778 of its 800 triangles judged, and 16 in the six-bin
+stream (32 of 400 judged) and in the tiled stream (4,096 of 4,096 judged).
+
+Behind larger work the wait grows. Coverage takes triangles in order and the
+bin update takes a row only while at most 8 hits wait, so a triangle's row
+enters the hit queues only once nearly every hit ahead of it has been granted.
+The added delay is therefore about half the hits ahead of the triangle, at two
+updates a cycle. A 32 x 8-bin triangle makes about 150 hits, and a one-bin
+triangle just behind one waits 72 cycles more. A triangle that shares a bin
+with the larger one waits at most 3 cycles longer than one that does not,
+because the row rule holds both before list order in the bin comes into play.
 
 .. list-table:: Measured rates and latencies (testbench, ``LANES`` 8)
    :header-rows: 1
