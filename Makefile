@@ -133,9 +133,10 @@ all: gds
 
 SIGNOFF_FLAGS ?=
 
-signoff: all
+signoff: all views
 	status=0; \
 	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 include scripts/checks.mk
+include scripts/views.mk

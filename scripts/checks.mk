@@ -8,7 +8,7 @@ MACRO_MODELS := tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv
 .PHONY: own-checks check-power check-slvt check-scan check-xprop check-outline
 
 # every check runs, and the list of failures comes last
-OWN_CHECKS := check-outline check-slvt check-xprop check-scan check-power
+OWN_CHECKS := check-outline check-slvt check-xprop check-scan check-power check-views
 
 own-checks:
 	@failed=""; \

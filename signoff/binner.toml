@@ -76,6 +76,15 @@ names = [
 ]
 reason = "AXI addresses are word addresses, no register holds data bits 31 to 28, and vertex bits 63 to 57 are reserved"
 
+# hand-off abstract and timing models, written by make views and committed by make views-commit
+[[rebuilt]]
+committed = "views/binner.lef"
+built = "build/views/binner.lef"
+
+[[rebuilt]]
+committed = "views/binner_*.lib"
+built = "build/views/binner_*.lib"
+
 [power]
 workload = "test=workload"
 
