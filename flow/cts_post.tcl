@@ -3,6 +3,8 @@
 # buffer of the nearest flop that hangs from the net that the pins left, fed
 # from the same net as that leaf buffer. The SRAM is then clocked with its
 # neighbours, and clock gating is kept because only tree buffers are passed.
+# An SRAM behind a clock gate of its own keeps its pins on the gate, which is
+# hung on the tree further below.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -34,6 +36,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc nearest_leaf {leaves root_name pin_x pin_y} {
+  set leaf [[ord::get_db_block] findNet $root_name]
+  if {[dict exists $leaves $root_name]} {
+    set best -1
+    foreach candidate [dict get $leaves $root_name] {
+      lassign $candidate x y net
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set leaf $net
+      }
+    }
+  }
+  return $leaf
+}
+
 set pins_by_sram [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
@@ -46,18 +64,7 @@ dict for {key iterms} $pins_by_sram {
   set box [[lindex $iterms 0] getBBox]
   set pin_x [$box xMin]
   set pin_y [$box yMin]
-  set leaf [$block findNet $root_name]
-  if {[dict exists $leaves $root_name]} {
-    set best -1
-    foreach candidate [dict get $leaves $root_name] {
-      lassign $candidate x y net
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set leaf $net
-      }
-    }
-  }
+  set leaf [nearest_leaf $leaves $root_name $pin_x $pin_y]
   if {$leaf == "NULL"} {
     utl::error FLW 951 "no clock net for [lindex $key 0]"
   }
@@ -84,6 +91,58 @@ dict for {key iterms} $pins_by_sram {
     $iterm connect $output
   }
   utl::info FLW 952 "[lindex $key 0] clocked by $name beside [$leaf_buffer getName]"
+}
+
+# sram clock gates onto the register tree
+# The gate moves beside its SRAM's clock pins, where its output is a leaf net
+# of the register tree. The RTL's ICGx2 took 80 ps at FF to drive the two
+# 25 fF clock pins of a tail bank, so the gate is swapped for the ICGx8DC of
+# the same pins, which still takes about as long as the last two levels of the
+# tree. It is therefore fed three levels above the nearest flop, through a
+# copy of the buffer at that level placed beside the original. The copy keeps
+# the long wire to the gate off the tree's nets, since the north banks' clock
+# pins lie at the die's north edge, 35 um or more from the bank logic.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate root_name iterm
+  set box [$iterm getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set leaf [nearest_leaf $leaves $root_name $pin_x $pin_y]
+  if {$leaf == "NULL"} {
+    utl::error FLW 951 "no clock net for [$gate getName]"
+  }
+
+  set feed $leaf
+  set upper_buffer "NULL"
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper_buffer [$driver getInst]
+    set feed [[$upper_buffer findITerm A] getNet]
+  }
+  if {$upper_buffer != "NULL"} {
+    set name sram_clock_$count
+    incr count
+    set buffer [odb::dbInst_create $block [$upper_buffer getMaster] $name]
+    lassign [$upper_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_net]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+  }
+
+  if {![$gate swapMaster $gate_master]} {
+    utl::error FLW 957 "[$gate getName] cannot take [$gate_master getName]"
+  }
+  $gate setLocation [expr {$pin_x - 2000 - [$gate_master getWidth]}] $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  utl::info FLW 956 "[[$iterm getInst] getName] gated by [$gate getName] from [$feed getName]"
 }
 
 source [file dirname $::env(POST_CTS_TCL)]/scan_restitch.tcl

@@ -27,7 +27,24 @@ proc clock_port {net} {
   }
 }
 
+# A wrapper's clock gate that drives nothing but SRAM clock pins leaves the tree
+# instead, with its SRAM still on its output, and is hung on the register tree
+# in place of a leaf buffer afterwards.
+proc sram_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm != $driver && ![[[$iterm getInst] getMaster] isBlock]} {
+      return "NULL"
+    }
+  }
+  return [$driver getInst]
+}
+
 set ::sram_clock_pins [list]
+set ::sram_clock_gates [list]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -37,10 +54,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$iterm isInputSignal] || $net == "NULL"} {
       continue
     }
-    if {[clock_port $net] in {clk axi_clk}} {
+    if {[clock_port $net] ni {clk axi_clk}} {
+      continue
+    }
+    set gate [sram_gate $net]
+    if {$gate == "NULL"} {
       lappend ::sram_clock_pins [list $iterm [$net getName]]
       $iterm disconnect
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] != "NULL"} {
+      lappend ::sram_clock_gates [list $gate [[$gate_clock getNet] getName] $iterm]
+      $gate_clock disconnect
     }
   }
 }
-utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins and [llength $::sram_clock_gates] SRAM clock gates taken off the tree"

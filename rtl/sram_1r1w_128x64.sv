@@ -1,5 +1,7 @@
 module sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -8,12 +10,24 @@ module sram_1r1w_128x64 (
   input  logic [63:0] write_data
 );
 
+  logic gated_clk;
+
+  // one gate for both ports. clock_enable must come from a flop and be high
+  // in every cycle with a read or a write, because the gate takes it while
+  // clk is low
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(gated_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(gated_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

@@ -1,5 +1,7 @@
 module sram_sp_64x28 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -7,8 +9,19 @@ module sram_sp_64x28 (
   output logic [27:0] read_data
 );
 
+  logic gated_clk;
+
+  // clock_enable must come from a flop and be high in every cycle in which
+  // enable is high, because the gate takes it while clk is low
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk   (clk),
+    .clk   (gated_clk),
     .ce_in (enable),
     .we_in (write),
     .addr_in(address),

@@ -66,6 +66,7 @@ module tail_bank
   logic [59:0] merged_word;
   logic [59:0] sweep_data;
 
+  logic        memory_enable;
   logic        read_clock;
   logic        write_clock;
   logic        stored_clock;
@@ -100,9 +101,25 @@ module tail_bank
     end
   end
 
+  // sram clock enable
+  // The write enable comes late from the read data, so the gate takes a flop
+  // set in the cycle before any access. A read follows an issue, which the
+  // pending flag covers, or a held read. A tail write follows an update
+  // leaving the read stage or a resume, and a sweep write follows a cycle of
+  // the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+    end else begin
+      memory_enable <= issue_pending || read_valid || resume || clearing;
+    end
+  end
+
   // tail array
   sram_1r1w_128x64 u_sram (
     .clk(clk),
+    .clock_enable(memory_enable),
+    .test_enable(test_en),
     .read_enable(read_valid),
     .read_address(read_word),
     .read_data(read_data),

@@ -241,6 +241,8 @@ module warp
 
   sram_sp_64x28 u_table (
     .clk       (clk),
+    .clock_enable(memory_enable),
+    .test_enable(test_en),
     .enable    (memory_enable),
     .write     (memory_write),
     .address   ({search_eye, segment}),

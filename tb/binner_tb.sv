@@ -160,3 +160,5 @@ module binner_tb;
   end
 
 endmodule
+
+`include "binner_tb_sram_gate.svh"
