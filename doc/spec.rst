@@ -969,22 +969,152 @@ or discard). That enable is combinational, unlike the others, and it is timed
 like the entry gates that take push. At idle only the tree to the gates, the
 valid bits and the command logic toggle.
 
+SRAM clock gating
+^^^^^^^^^^^^^^^^^
+
+The SRAM clocks are gated because run 3 showed the ungated macros taking 49.7
+of the block's 51.2 mW at idle. Each SRAM wrapper (``sram_sp_64x28``, ``sram_1r1w_128x64``) clocks its macro
+through a ``clock_gate`` of its own. The read and write clock pins of a tail
+bank share one gate. Like every other gate, it opens with ``test_en``
+(``scan_en``). The Liberty views of the macros charge power on every clock
+edge whatever the enables, so an ungated macro draws its full clock power in
+every cycle.
+
+The gate latches its enable while ``clk`` is low, so the enable must have
+settled before the rising edge of the access. It is therefore taken from a flop
+in the unit that drives the SRAM. The flop is high in every cycle in which the
+SRAM is read or written and may be high in others.
+
+.. list-table:: SRAM clock enables
+   :header-rows: 1
+
+   * - unit
+     - enable flop
+     - set from
+     - accesses covered
+   * - ``warp``
+     - ``memory_enable``
+     - ``vertex_valid``, or ``request_valid`` with ``request_table``
+     - every access, since the flop is also the macro's chip enable
+   * - ``tail_bank``
+     - ``memory_enable``
+     - ``issue_pending``, ``read_valid``, ``resume`` or ``clearing``
+     - every read, tail write and sweep write of the next cycle
+
+The tail bank's write enable is formed late in the write cycle from the read
+data, because a crossing that finds no pointer writes nothing. Its gate
+takes a flop set one cycle ahead instead, which covers each kind of access
+in the next cycle as follows.
+
+* A read needs ``read_valid``. That flag is set by an issue or kept by a read
+  that did not advance. An issue needs a queued hit or flush mode, which is
+  ``issue_pending``.
+* A tail write needs ``active``, which follows an update that leaves the read
+  stage (``read_valid`` high) or a resume.
+* A sweep write needs ``sweep``, which the command sequencer sets only from its
+  clear states, in which ``clearing`` is already high.
+
+Every term is a flop output or an OR of flop outputs, and none depends on the
+read data, so the read-modify-write path through the SRAM is unchanged. A
+reset clears the enable flop, and no access can follow a reset cycle either.
+The testbench asserts, at every rising edge of ``clk``, that a wrapper whose
+macro is enabled (``ce_in``, ``ren_in`` or ``wen_in`` high) has its gate
+enable high.
+
+With the gates closed the macros draw leakage alone, 0.129 mW each. The
+figures below come from the project's power check, which simulates the final
+netlist of a layout on three bench runs and reports power at TT with the
+layout's parasitics. The SRAM views are typical only, so every figure is an
+estimate. The earlier figures are those of the last sign-off run (run 3, RTL
+commit 0b4707a), which a layout of the same RTL with the new layout scripts
+reproduced exactly. The later figures are from a trial layout with the SRAM
+gates, which is not a sign-off run.
+
+.. list-table:: Block power at TT, estimates
+   :header-rows: 1
+
+   * - bench run
+     - run 3, total (mW)
+     - run 3, SRAMs (mW)
+     - trial, total (mW)
+     - trial, SRAMs (mW)
+   * - ``test=workload`` (full load)
+     - 61.386
+     - 49.812
+     - 30.295
+     - 18.833
+   * - ``test=quarter`` (quarter rate)
+     - 53.976
+     - 49.748
+     - 9.842
+     - 5.755
+   * - ``test=idle``
+     - 51.238
+     - 49.709
+     - 2.665
+     - 1.289
+
+The SRAM share of the total falls from 97% to 48% at idle, from 92% to 58% at
+quarter rate and from 81% to 62% at full load. Standard-cell power is
+11.574, 4.228 and 1.529 mW in run 3 against 11.462, 4.087 and 1.376 mW in the
+trial, which puts the ratios to full load at 0.357 for quarter rate and 0.120
+for idle (limits 0.40 and 0.15).
+
 Clock trees
 ~~~~~~~~~~~
 
 Both clocks enter on the south edge. The trees are built from
 ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L`` and ``BUFx12_ASAP7_75t_L``, with
-clock wires estimated as M5. The SRAM clock pins (18 on the ten macros) are
-taken off the nets before the tree is built, because the tree builder would give
-the SRAMs a tree of their own, clocked well before the registers that talk to
-them. Afterwards each SRAM gets a copy of the leaf buffer of its nearest flop,
-fed from the same net, so it is clocked with its neighbours.
+clock wires estimated as M5. Each SRAM's clock gate is taken off the net
+before the tree is built, with the SRAM's clock pins left on its output,
+because the tree builder would give the SRAMs a tree of their own, clocked well
+before the registers that talk to them. Afterwards each gate is placed beside
+its macro's clock pins, and its output is a leaf net of the register tree. The ``ICGx2_ASAP7_75t_R`` of the
+RTL needs about 80 ps at the fast corner to drive the two 25 fF clock pins of a
+tail bank, so layout swaps it for ``ICGx8DC_ASAP7_75t_R``, which has the same
+pins. That gate still takes about as long as the last two levels of the tree.
+It is fed three levels above the leaf buffer of the nearest flop, through a
+copy of the buffer at that level placed beside the original, which keeps the
+long wire to the north banks' pins off the tree's own nets.
+
+.. list-table:: Clock arrival at the SRAM clock pins, trial layout (late arrival)
+   :header-rows: 1
+
+   * - corner
+     - tail banks (ps)
+     - flops of the bank connected to its SRAM, mean (ps)
+     - warp tables (ps)
+     - flops of the warp unit connected to its SRAM, mean (ps)
+   * - slow
+     - 228.6 to 241.8
+     - 237.8 to 253.4
+     - 189.1 to 200.6
+     - 235.6 to 237.6
+   * - fast
+     - 126.3 to 135.8
+     - 133.2 to 146.7
+     - 108.9 to 118.0
+     - 135.1 to 136.6
+
+The warp tables are clocked up to 49 ps ahead of their flops. Their paths
+keep at least 270 ps of setup slack into the macro and 109 ps out of it at the
+slow corner, so the difference is left. Hold into the SRAM pins, which need
+50 ps, has at least 15.3 ps of slack at the fast corner.
 
 ``axi_clk`` is then delayed to the insertion delay of ``clk``. Buffers go in at
 the ``axi_clk`` port until the mean arrival at its registers lies within 10 ps
 of that of ``clk`` at the slow corner. The constraints are read again after the
-tree, since the port budgets count from the mean arrival. Timing repair follows,
-with a hold margin of 10 ps.
+tree, since the port budgets count from the mean arrival.
+
+The scan chains are then regrouped along the tree. A shift path has only a
+clock-to-Q delay, so skew between chain neighbours on different leaves comes
+straight out of its hold slack. Each chain keeps its flops, its first flop and
+its ports, and takes the flops of one leaf net together the first time that
+leaf is met, which leaves about 850 leaf changes along the chains in place of
+about 6,000. Timing repair follows, with a hold margin of 10 ps. The HB delay
+cells, which the platform's dont-use list bars with every weak cell, are freed
+for this repair alone, so placement and setup repair never use them as
+buffers.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
