@@ -171,7 +171,9 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        stage that follows both resets. AXI allows a valid to fall before its
        handshake only on a reset of the AXI interface itself.
      - medium
-     - Open. The response flops must take the ``axi_rst_n`` stage alone while
-       the ready flops keep both. Found by reading the RTL after the bench
-       passed; the bench accepts the withdrawal as the interface states it.
-     - ``test=resets`` (to be tightened with the fix)
+     - Closed. Found by reading the RTL after the bench passed. The response
+       flops take the AXI logic reset alone and the ready flops keep both
+       resets. An offered response stays offered, unchanged, through a core
+       reset, and a read returns the value from when it was answered.
+     - ``test=resets`` (responses held across a core reset and taken in it or
+       after it); the bench's AXI monitor fails a withdrawal in every run

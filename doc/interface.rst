@@ -90,8 +90,9 @@ Ports
 The chains are stitched in layout. In the RTL, ``scan_out`` is driven with 0.
 The data outputs ``lst_data`` and ``s_axi_rdata`` come from registers without
 reset, so they are unknown in four-state simulation until the first beat or the
-first read answer. Every valid, ready and response output is known from the
-second clock edge of a reset.
+first read answer. Every stream handshake output and every AXI ready output is
+known from the second clock edge of a reset, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` from the third edge of an ``axi_rst_n`` reset.
 
 Streams
 -------
@@ -368,9 +369,12 @@ Resets
      - resets the AXI channels only. Nothing in the core is cancelled.
 
 ``vtx_ready``, ``fc_ready`` and ``lst_valid`` are low from the second rising
-edge of ``clk`` at which ``rst_n`` is low, and the AXI ready and valid outputs
-from the second rising edge of ``axi_clk`` at which ``axi_rst_n`` or ``rst_n``
-is low. No port takes a transfer while the logic behind it is in reset.
+edge of ``clk`` at which ``rst_n`` is low, and the AXI ready outputs from the
+second rising edge of ``axi_clk`` at which ``axi_rst_n`` or ``rst_n`` is low. No
+port takes a transfer while the logic behind it is in reset. ``BVALID`` and
+``RVALID`` follow ``axi_rst_n`` alone and are low from the third rising edge of
+``axi_clk`` at which it is low, because AXI lets a valid fall before its
+handshake only on a reset of its own interface.
 
 .. list-table:: Latencies after a reset ends
    :header-rows: 1
@@ -399,10 +403,15 @@ table access sent to the warp unit) no later than the first rising edge of
 ``clk`` at which ``rst_n`` is low is completed and answered with its own
 response. A clear or flush that is running when ``rst_n`` falls may still end
 and be answered ``OKAY``, or it is cut short and answered ``SLVERR``. End
-entries that a cut flush has written stay written. A response that is waiting
-in ``BVALID`` or ``RVALID`` when the core is reset is withdrawn during the reset
-and offered again, unchanged, once the core has left it. Register reads are
-answered while the automatic clear runs, and other accesses wait for it to end.
+entries that a cut flush has written stay written. Register reads are answered
+while the automatic clear runs, and other accesses wait for it to end.
+
+A response that is offered on ``BVALID`` or ``RVALID`` when the core is reset
+stays offered, unchanged, until the master takes it, in the reset or after it.
+It holds the result of the access as it was answered, so a read of a register
+that the core reset clears (control, head base or a counter) returns the value
+from before the reset. A response that is not yet offered when the core is
+reset is offered once the core has left reset.
 
 A core reset ends the current triangle. The vertex source shares ``rst_n`` and
 starts again at a triangle boundary.

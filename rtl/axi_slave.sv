@@ -96,20 +96,30 @@ module axi_slave (
     end
   end
 
-  // handshake flops
-  // they take the first reset stage, which follows the core reset too, and a
-  // response held over a core reset is offered again once the core is up
+  // ready flops
+  // they take the first reset stage, which follows the core reset too, so no
+  // access is taken while the logic behind it is in reset
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
     end else begin
       write_ready <= accept & s_axi_awvalid & s_axi_wvalid;
       read_ready <= accept & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
-      s_axi_bvalid <= up & core_up & write_answer_next;
-      s_axi_rvalid <= up & core_up & read_answer_next;
+    end
+  end
+
+  // response flops
+  // a valid may fall before its handshake only on this side's own reset, so
+  // these hold an offered response through a core reset, and raise a new one
+  // only while the core is up
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= write_answer_next & (s_axi_bvalid | (up & core_up));
+      s_axi_rvalid <= read_answer_next & (s_axi_rvalid | (up & core_up));
     end
   end
 

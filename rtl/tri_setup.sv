@@ -102,7 +102,7 @@ module tri_setup (
   assign second_arrives = position[LATENCY][1];
   assign third_arrives = position[LATENCY][2];
 
-  warp_aligned : assert property (@(posedge clk) disable iff (!rst_n) x_valid == |position[LATENCY]);
+  warp_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) x_valid == |position[LATENCY]);
 
   // first two warped vertices
 

@@ -111,7 +111,7 @@ module vtx_in #(
 
   assign idle = !vert_valid;
 
-  credits_in_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_WIDTH'(CREDITS));
-  credit_on_first_vertex : assert property (@(posedge clk) disable iff (!rst_n) first_vertex |-> credits != '0);
+  credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_WIDTH'(CREDITS));
+  credit_on_first_vertex : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first_vertex |-> credits != '0);
 
 endmodule

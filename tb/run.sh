@@ -61,24 +61,29 @@ for plusargs in "${runs[@]}"; do
   log=$work/logs/$name.log
   seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
   start=$(date +%s.%N)
+  status=0
   # shellcheck disable=SC2086
   if [ "$engine" = verilator ]; then
-    "$work/obj/binner_tb" $plusargs +period_ns=1 > "$log" 2>&1 || true
+    "$work/obj/binner_tb" $plusargs +period_ns=1 > "$log" 2>&1 || status=$?
   else
-    "$hook" "$work/files.f" binner_tb "${seed:-1}" $plusargs +period_ns=1 > "$log" 2>&1 || true
+    "$hook" "$work/files.f" binner_tb "${seed:-1}" $plusargs +period_ns=1 > "$log" 2>&1 || status=$?
   fi
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')
 
-  # the verdict is the last line the bench printed, and no failure anywhere
-  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+  # a pass needs exit 0, BENCH PASS as the last line printed, and no failure anywhere
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1 || true)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     verdict=pass
     passed=$((passed + 1))
   else
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-22s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+  note=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
+  if [ "$status" -ne 0 ]; then
+    note="exit $status $note"
+  fi
+  printf '%-22s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$note"
 done
 echo "bench: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,7 +5,7 @@ module xprop_tb;
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 400;
   localparam int KNOWN_FROM_EDGE = 2;
-  localparam int RESET_PIPE_CYCLES = 8;
+  localparam int RESPONSE_KNOWN_FROM_EDGE = 3;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -97,10 +97,20 @@ module xprop_tb;
     end
     if (axi_edges >= KNOWN_FROM_EDGE) begin
       checks++;
-      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready})) begin
         errors++;
-        $error("AXI outputs unknown after axi_clk edge %0d: awready %b wready %b arready %b bvalid %b rvalid %b",
-               axi_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid);
+        $error("AXI ready outputs unknown after axi_clk edge %0d: awready %b wready %b arready %b", axi_edges,
+               s_axi_awready, s_axi_wready, s_axi_arready);
+      end
+    end
+
+    // the response valids follow the later stage of the AXI reset alone
+    if (axi_edges >= RESPONSE_KNOWN_FROM_EDGE) begin
+      checks++;
+      if ($isunknown({s_axi_bvalid, s_axi_rvalid})) begin
+        errors++;
+        $error("AXI response valids unknown after axi_clk edge %0d: bvalid %b rvalid %b", axi_edges, s_axi_bvalid,
+               s_axi_rvalid);
       end
     end
   end
@@ -108,14 +118,7 @@ module xprop_tb;
   initial begin
     int ready_cycle;
 
-    // The units' own assertions are held off until the reset pipelines have
-    // filled, because their disable conditions are still unknown before that.
-    $assertoff;
-    repeat (RESET_PIPE_CYCLES) @(posedge clk);
-    #0.1;
-    $asserton;
-
-    repeat (RESET_CYCLES - RESET_PIPE_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
 
@@ -135,7 +138,7 @@ module xprop_tb;
                ready_cycle < 0 ? "never rose" : "rose");
       $fatal(1);
     end
-    $display("PASS check-xprop: control outputs known from the second edge of reset on");
+    $display("PASS check-xprop: control outputs known from the second edge of reset on, response valids from the third");
     $finish;
   end
 

@@ -415,15 +415,23 @@ module ctrl_tb;
   end
 
   // reset rules at the AXI ports
+  // the ready outputs fall for either reset, the response valids for axi_rst_n alone
   int axi_reset_edges = 0;
+  int axi_own_reset_edges = 0;
 
   always @(posedge axi_clk) begin
     if (started && axi_reset_edges >= 2) begin
-      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail("AXI handshake output high in reset");
+      if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+        fail("AXI ready output high in reset");
+      end
+    end
+    if (started && axi_own_reset_edges >= 3) begin
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail("AXI response valid high in an AXI reset");
       end
     end
     axi_reset_edges <= (!axi_rst_n_pin || !rst_n_pin) ? axi_reset_edges + 1 : 0;
+    axi_own_reset_edges <= !axi_rst_n_pin ? axi_own_reset_edges + 1 : 0;
     if (started && ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))) begin
       if (!axi_rst_n || !core_rst_n || !u_axi_slave.up) begin
         fail("access taken while its logic is in reset");
@@ -434,7 +442,7 @@ module ctrl_tb;
     end
   end
 
-  // responses hold until taken
+  // responses hold until taken, through a core reset too
   logic       b_last_valid;
   logic       b_last_ready;
   logic [1:0] b_last_resp;
@@ -444,7 +452,7 @@ module ctrl_tb;
   logic [31:0] r_last_data;
 
   always @(posedge axi_clk) begin
-    if (started && axi_reset_edges == 0 && core_up) begin
+    if (started && axi_own_reset_edges == 0 && axi_rst_n_pin) begin
       if (b_last_valid && !b_last_ready && (!s_axi_bvalid || s_axi_bresp != b_last_resp)) begin
         fail("write response changed before it was taken");
       end
@@ -976,7 +984,8 @@ module ctrl_tb;
     settle_core();
   endtask
 
-  // a read answer held over a core reset comes back unchanged
+  // a read answer offered when the core is reset stays offered, unchanged,
+  // with the value from before the reset
   task automatic test_held_answer();
     logic [1:0]  resp;
     logic [31:0] data;
@@ -985,11 +994,16 @@ module ctrl_tb;
     while (!s_axi_rvalid) begin
       @(negedge axi_clk);
     end
-    core_reset(8);
-    repeat (4) @(negedge clk);
-    if (s_axi_rvalid) begin
-      fail("read answer offered while the core was in reset");
-    end
+    fork
+      core_reset(8);
+      repeat (12) begin
+        @(negedge clk);
+        if (!s_axi_rvalid) begin
+          fail("read answer withdrawn in a core reset");
+        end
+      end
+    join
+    repeat (2) @(negedge axi_clk);
     read_response(resp, data);
     if (resp !== OKAY || data !== 32'h3) begin
       fail($sformatf("held read answer came back as 0x%08x resp %0d", data, resp));
