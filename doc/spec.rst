@@ -144,7 +144,8 @@ interface*, section AXI4-Lite.
 While the block waits, a chunk crossing may wait for a free chunk. When that
 wait lasts ``DRAIN_TIMEOUT`` (1024) core cycles without a break, the access ends
 with SLVERR and is not applied, and vertex intake opens again, so that software
-can send a clear.
+can send a clear. A read answered with SLVERR, whether refused, ended by the
+time-out or cut by a core reset, returns 0 in ``s_axi_rdata``.
 
 A clear is taken at a triangle boundary too, but discards work instead of
 waiting for it:
@@ -280,7 +281,8 @@ because the row rule holds both before list order in the bin comes into play.
      - 143
 
 The six-bin rate is measured over a finite run, so it need not match the
-steady-state 63/64.
+steady-state 63/64. The testbench fails the six-bin run below 0.96 vertex per
+cycle.
 
 Clocks and resets
 -----------------
@@ -292,10 +294,12 @@ insertion delay of the ``clk`` tree.
 
 Both resets are synchronous and active low. Each is registered at its pin and
 fanned out through a pipeline of reset flops. The port handshake flops
-(``vtx_ready``, ``fc_ready``, ``lst_valid`` and the AXI ready and valid flops)
-take the first reset stage, so they fall before the logic behind them is reset,
-and they rise only after that logic has left reset. The minimum reset lengths and
-the latencies from the pins are given in *DUGITE-BIN interface*, section Resets.
+(``vtx_ready``, ``fc_ready``, ``lst_valid`` and the AXI ready flops) take the
+first reset stage, so they fall before the logic behind them is reset, and they
+rise only after that logic has left reset. The AXI response valids take the AXI
+logic reset alone, and a core reset does not withdraw an offered response. The
+minimum reset lengths and the latencies from the pins are given in *DUGITE-BIN
+interface*, section Resets.
 
 Microarchitecture
 -----------------
@@ -497,7 +501,9 @@ Free-chunk queue
 capture register counts as held, so the block holds at most four pointers.
 Four pointers serve two cycles in a row with two crossings each, while the
 stream refills at most one a cycle. ``fc_ready`` comes from a flop, which is set
-from the count held after the pointers taken in that cycle.
+from the count held after the pointers taken in that cycle. Outside a core reset
+and a clear, ``fc_ready`` is high in every cycle in which fewer than four
+pointers are held.
 
 Output queue
 ~~~~~~~~~~~~
@@ -595,8 +601,9 @@ cycle) before the logic reset clears it.
 
 The AXI reset pipeline has a port stage, which samples the AND of
 ``axi_rst_n`` and ``rst_n`` on ``axi_clk``, and 2 logic stages on
-``axi_rst_n`` alone. The AXI logic therefore keeps its state through a core
-reset, while its handshake flops fall. A flop in ``csr`` (``core_up``) marks
+``axi_rst_n`` alone. The AXI logic and the response flops (``s_axi_bvalid``,
+``s_axi_rvalid``) therefore keep their state through a core reset, while the
+ready flops fall. A flop in ``csr`` (``core_up``) marks
 the core as up one cycle after its logic leaves reset.
 
 Some data registers have no reset: the held access fields, the read data
@@ -1059,6 +1066,130 @@ quarter rate and from 81% to 62% at full load. Standard-cell power is
 11.574, 4.228 and 1.529 mW in run 3 against 11.462, 4.087 and 1.376 mW in the
 trial, which puts the ratios to full load at 0.357 for quarter rate and 0.120
 for idle (limits 0.40 and 0.15).
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+Operand isolation was added after RTL freeze, because the requirements ask for
+it beside clock gating and the frozen RTL had none. Clock gating holds the
+pipeline registers, but logic behind a register that
+still changes goes on switching whether or not its result is used. The coverage
+lanes are the largest such case. Each lane adds a step to three 25-bit edge
+values in every cycle. Without isolation, the lanes beyond the box width kept
+adding the group and row steps although their mask bits were clear, and every
+lane switched back to the queue head whenever coverage went idle. The triangle
+queue showed the stale entry behind the one just taken whenever it ran empty,
+so coverage saw two changes of its inputs for each triangle. In these places
+the operands are held at the values that the logic last used.
+
+.. list-table:: Isolated operands
+   :header-rows: 1
+
+   * - unit
+     - operands
+     - condition
+     - how held
+   * - ``tri_queue``
+     - queue head to coverage (edge values, ``A``, ``B``, box, flip, primitive ID, eye)
+     - queue empty
+     - the read multiplexer selects ``shown_slot``, which keeps the slot taken last and equals ``read_slot`` while the queue holds an entry
+   * - ``coverage``, every lane
+     - ``base`` and ``increment`` of the lane adders
+     - no test (``busy`` low and the queue empty)
+     - ``base`` is the lane's own value and ``increment`` is zero
+   * - ``coverage``, lanes 1 to ``LANES`` - 1
+     - ``base`` and ``increment`` of the lane adders
+     - ``busy`` high and ``lane_used`` low (lane beyond the box width)
+     - ``base`` is the lane's own value and ``increment`` is zero
+
+Every select is a flop output (``busy``, ``lane_used``, the queue's empty flag
+and ``shown_slot``), and each takes the place of a select that was already
+there. No gate is therefore added to the take path from the queue head through
+the lane adders to ``hit_mask``, or to the step path from ``hit_mask`` through
+``advance``. ``shown_slot`` has its own clock gate, enabled by a push or a
+queue that is not empty, so it rests at idle, and the late pop only selects its
+next value, as it does for ``read_slot``.
+
+The other datapaths are left as they are, for these reasons:
+
+* ``warp``: every stage register loads only with its valid bit, and the table
+  SRAM reads only for a vertex or a table access. The compare tree, the
+  multiplier and the adders therefore switch only for a vertex, and a gate in
+  front of the multiplier would lengthen the path from the SRAM read data for
+  no gain.
+* ``tri_setup``, cycle 6: the edge and box logic is used only while the third
+  vertex arrives, but its operands change one vertex at a time. Forcing them to
+  zero in the other cycles changes all three vertices twice per triangle, which
+  costs about as much as it saves.
+* ``tri_setup``, cycle 9 adder tree (origin values and area): the ``A``
+  products meet the previous triangle's ``product_x`` in cycle 8. Holding them
+  needs a second set of partial-product registers (150 flops), and forcing them
+  to zero has the drawback of cycle 6.
+* ``bin_update``: the write-slot multiplexers already AND each bank's tail and
+  primitive ID with its ``active`` bit. The rest lies on the tail
+  read-modify-write loop through the SRAM read data and on the scheduler's
+  grant path, which are kept free of isolation logic.
+
+The isolation cannot be seen at the ports. The testbench binds checkers into
+``tri_queue`` and ``coverage`` that assert, in every cycle out of reset, that
+the queue output is unchanged while the queue is empty, that ``shown_slot``
+equals ``read_slot`` while it is not, and that every lane without a test has
+``base`` equal to its value and a zero ``increment``. A netlist has no such
+modules, so a netlist run of the testbench goes without these checks.
+
+.. list-table:: Standard-cell power at TT and setup slack at SS
+   :header-rows: 1
+
+   * - figure
+     - before (run 3, RTL commit 0b4707a)
+     - after (trial layout, not signed off)
+   * - full load, ``test=workload`` (mW)
+     - 11.574
+     - 11.181
+   * - quarter rate, ``test=quarter`` (mW, ratio to full load)
+     - 4.228, 0.365
+     - 4.112, 0.368
+   * - idle, ``test=idle`` (mW, ratio to full load)
+     - 1.529, 0.132
+     - 1.576, 0.141
+   * - setup, worst, sign-off timing (ps)
+     - +19.6
+     - +26.0
+   * - hold, worst, sign-off timing (ps)
+     - +2.9
+     - +4.0
+   * - breakpoint search to table address (ps)
+     - +344.7
+     - +320.6
+   * - table read data to multiplier (ps)
+     - +126.3
+     - +38.3
+   * - tail read data to bank write data (ps)
+     - +13.6
+     - +30.9
+   * - tail read data to the bank register (ps)
+     - +30.8
+     - +19.9
+   * - queue head through the lane adders (ps)
+     - +46.4
+     - +23.8
+   * - cells synthesized, placed and routed
+     - 34,891, 46,913
+     - 34,656, 46,421
+
+Power comes from the project's power check on the routed netlist with its
+parasitics. The worst slacks are the sign-off command's, and the slacks of the
+named paths come from the layout flow's parasitics at SS with the sign-off
+constraints. The die outline is unchanged. Full load falls by 0.39 mW and the
+quarter rate by 0.12 mW. Coverage alone falls by 0.41 and 0.15 mW, and the
+clock tree of the trial layout gives part of that back. Full load falls by more
+than the quarter rate, so the quarter ratio rises slightly although the power
+falls. The idle logic and flops are unchanged, and the idle rise of 0.047 mW
+comes from that clock tree, which has 519 buffers against 583, more of them
+``BUFx12_ASAP7_75t_L``. The warp and tail paths are unchanged in the RTL and
+move with placement. The worst path from the queue head through the lane adders
+now ends in lane 7, through its multiple ``7 A``, with the same select cells.
+In the sign-off timing it is the second path, at +29.4 ps.
 
 Clock trees
 ~~~~~~~~~~~

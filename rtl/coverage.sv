@@ -177,8 +177,11 @@ module coverage #(
   // lanes
 
   logic [2:0][VALUE_WIDTH-1:0] step;
+  logic                        take_operands;
   logic [LANES-1:0]            lane_inside;
   logic [LANES-1:0]            mask;
+
+  assign take_operands = !busy && tri_valid;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -195,14 +198,33 @@ module coverage #(
     logic [2:0][VALUE_WIDTH-1:0] increment;
     logic [2:0][VALUE_WIDTH-1:0] sum;
     logic [2:0]                  edge_hit;
+    logic                        lane_step;
     logic                        lane_enable;
     logic                        lane_clk;
+
+    // operand isolation
+    // A lane adds the step to its values only while it tests a used column,
+    // and the first test of a triangle starts from the queue head. Otherwise
+    // it adds zero to its own values, so its adders rest while coverage waits
+    // and while a lane beyond the box width rides along. Both selects come
+    // from flops.
+    if (lane == 0) begin : g_first_step
+      assign lane_step = busy;
+    end else begin : g_other_step
+      assign lane_step = busy && lane_used[lane];
+    end
 
     // a stalled test adds nothing, so the lane keeps its values
     always_comb begin
       for (int i = 0; i < 3; i++) begin
-        base[i] = busy ? value[i] : tri_corner[i];
-        increment[i] = busy ? step[i] : (VALUE_WIDTH'($signed(tri_edge_a[i])) * lane);
+        base[i] = take_operands ? tri_corner[i] : value[i];
+        if (lane_step) begin
+          increment[i] = step[i];
+        end else if (take_operands) begin
+          increment[i] = VALUE_WIDTH'($signed(tri_edge_a[i])) * lane;
+        end else begin
+          increment[i] = '0;
+        end
         sum[i] = base[i] + increment[i];
         edge_hit[i] = sum[i][VALUE_WIDTH-1] == flip_now;
       end

@@ -43,6 +43,9 @@ module tri_queue #(
   logic [DEPTH-1:0][WIDTH-1:0]  entries;
   logic [DEPTH-1:0]             write_slot;
   logic [DEPTH-1:0]             read_slot;
+  logic [DEPTH-1:0]             shown_slot;
+  logic [DEPTH-1:0]             shown_stay;
+  logic [DEPTH-1:0]             shown_pop;
   logic [COUNT_WIDTH-1:0]       count;
   logic [COUNT_WIDTH-1:0]       count_next;
   logic                         empty;
@@ -74,13 +77,38 @@ module tri_queue #(
   always_comb begin
     out_entry = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (read_slot[slot]) begin
+      if (shown_slot[slot]) begin
         out_entry = out_entry | entries[slot];
       end
     end
   end
 
   assign out_valid = !empty;
+
+  // output hold
+  // While the queue is empty the output keeps showing the slot taken last
+  // rather than the stale entry after it, so the coverage lanes see no change
+  // until a triangle arrives. The shown slot equals read_slot whenever the
+  // queue holds an entry, and the late pop only selects its next value.
+  assign shown_stay = (push || count != '0) && !clear_start ? read_slot : shown_slot;
+  assign shown_pop = (push || count > COUNT_WIDTH'(1)) ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : shown_slot;
+
+  logic shown_clk;
+
+  clock_gate u_shown_gate (
+    .clk        (clk),
+    .enable     (!rst_n || push || !empty),
+    .test_enable(test_en),
+    .gated_clk  (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk) begin
+    if (!rst_n) begin
+      shown_slot <= DEPTH'(1);
+    end else begin
+      shown_slot <= pop ? shown_pop : shown_stay;
+    end
+  end
 
   // pointers and count
   always_comb begin
@@ -140,6 +168,6 @@ module tri_queue #(
 
   assign idle = empty && owed == '0 && !credit_take;
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < COUNT_WIDTH'(DEPTH) || pop));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count < COUNT_WIDTH'(DEPTH) || pop));
 
 endmodule
