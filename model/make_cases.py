@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import collections
 import pathlib
 import random
@@ -10,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from binner_model import (  # noqa: E402
     BREAKPOINTS, CONTROL, COMMAND, CULLED, ENTRIES, GRID, HEAD_BASE, LINKS, OKAY, SLVERR,
     STALL_CYCLES, TABLES, TRIANGLES, Binner, encode_read, encode_vertex, encode_write,
-    head_chunk, list_words, vertex_word, word_index, count_words, BIN_KEYS,
+    head_chunk, list_words, vertex_word, warp_coordinate, word_index, count_words, BIN_KEYS,
 )
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -528,7 +529,115 @@ def make_boundary(case):
     case.triangle([(100, 100), (300, 800), (900, 200)])
     case.write(CONTROL, 0)
 
+    edge_triangles(case, 12, 30)
+
     case.finish()
+
+
+def edge_warp(rng):
+    # a few wide segments with any slope, so that the differences reach the
+    # high bits and segment 0 also sees coordinates below its breakpoint
+    inner = sorted(rng.sample(range(4000, 0xFFFF), rng.choice((0, 0, 1, 2, 3, 6))))
+    breakpoints = [rng.randrange(0, 4000)] + inner
+    breakpoints += [0xFFFF] * (32 - len(breakpoints))
+    words = {segment: rng.randrange(1, rng.choice((0x40, 0x200, 0x600, 0x1000))) << 16
+             | rng.randrange(0, rng.choice((2000, 14000))) for segment in range(len(inner) + 1)}
+    words[31] = rng.randrange(0x1000) << 16 | rng.randrange(0x10000)
+    return breakpoints, words
+
+
+def warp_table(breakpoints, words):
+    # every coordinate at once, for breakpoints that rise up to a run of 0xFFFF
+    segments = breakpoints.index(0xFFFF)
+    result = []
+    for segment in range(segments):
+        start = 0 if segment == 0 else breakpoints[segment]
+        end = breakpoints[segment + 1] if segment + 1 < segments else 0xFFFF
+        base, slope = words[segment] & 0xFFFF, words[segment] >> 16
+        result += [min(max(base + ((slope * (coord - breakpoints[segment]) + 1024) >> 11), 0), 0xFFFF)
+                   for coord in range(start, end)]
+    result.append(warp_coordinate(0xFFFF, breakpoints, words))
+    return result
+
+
+def edge_triangles(case, rounds, count):
+    # Each triangle has its extreme warped coordinates exactly on a bin edge or
+    # one unit below it, so a warp result that is off by one unit moves the
+    # bounding box and changes the bins hit. Of the coordinates that warp to an
+    # edge, the lowest in its segment is taken, and of those that warp to one
+    # below, the highest, so that the product lies as close to a rounding step
+    # as it can. Every round loads new warps.
+    #
+    # After the first round only the breakpoints and table words that change
+    # are written. Most of each table is the run of 0xFFFF, and rewriting it
+    # every round would make the run too long for gate-level simulation.
+    rng = case.rng
+    edges = [BIN * k + below for k in range(1, 32) for below in (-1, 0)]
+    loaded = {}
+    for _ in range(rounds):
+        outputs = {}
+        for eye in (0, 1):
+            for axis in (0, 1):
+                breakpoints, words = edge_warp(rng)
+                old_breakpoints, old_words = loaded.get((axis, eye), ([None] * 32, {}))
+                for segment, value in enumerate(breakpoints):
+                    if value != old_breakpoints[segment]:
+                        case.write(BREAKPOINTS + 4 * word_index(axis, eye, segment), value)
+                for segment, word in sorted(words.items()):
+                    if word != old_words.get(segment):
+                        case.write(TABLES + 4 * word_index(axis, eye, segment), word)
+                loaded[axis, eye] = (breakpoints, {**old_words, **words})
+                table = warp_table(breakpoints, words)
+                warped = sorted((value, coord) for coord, value in enumerate(table))
+                values = [value for value, _ in warped]
+                reached = [edge for edge in edges if bisect.bisect_left(values, edge) < bisect.bisect_right(values, edge)]
+                outputs[axis, eye] = (warped, values, reached, table, breakpoints)
+
+        def inverse(axis, eye, low, high):
+            warped, values, _, table, breakpoints = outputs[axis, eye]
+            first = bisect.bisect_left(values, low)
+            last = bisect.bisect_right(values, high)
+            if first >= last:
+                return None
+            coord = warped[rng.randrange(first, last)][1]
+            if low != high:
+                return coord
+            step = -1 if low % BIN == 0 else 1
+            while 0 <= coord + step < 0xFFFF and table[coord + step] == low \
+                    and (coord if step < 0 else coord + 1) not in breakpoints:
+                coord += step
+            return coord
+
+        def span(axis, eye):
+            reached = outputs[axis, eye][2]
+            for _ in range(100):
+                low = rng.choice(reached)
+                highs = [edge for edge in reached if low + 64 < edge <= low + 3 * BIN]
+                if highs:
+                    return low, rng.choice(highs)
+            return None
+
+        made = 0
+        for _ in range(20 * count):
+            if made == count:
+                break
+            eye = rng.randrange(2)
+            x_span, y_span = span(0, eye), span(1, eye)
+            if x_span is None or y_span is None:
+                continue
+            (x_low, x_high), (y_low, y_high) = x_span, y_span
+            points = [(inverse(0, eye, x_low, x_low), inverse(1, eye, y_low + 1, y_high - 1)),
+                      (inverse(0, eye, x_low + 1, x_high - 1), inverse(1, eye, y_low, y_low)),
+                      (inverse(0, eye, x_high, x_high), inverse(1, eye, y_high, y_high))]
+            if any(coord is None for point in points for coord in point):
+                continue
+            if rng.random() < 0.5:
+                points = [points[1], points[0], points[2]]
+            setup, _, _ = case.model.preview(case.words(points, eye, primitive=0))
+            if setup.cull:
+                continue
+            case.triangle(points, eye)
+            made += 1
 
 
 def make_tiled(case):
@@ -568,6 +677,30 @@ def make_large_small(case):
     case.finish()
 
 
+def make_crossing(case):
+    rng = case.rng
+    case.start(grid=8 << 8 | 16, head_base=0x03C0ED)
+    case.load_identity(0)
+    case.load_identity(1)
+
+    # Bursts of one- and two-bin triangles in one bank, on rows 6 and 7, where
+    # most start slots lie close to the link slot. Columns c and c + 8 share a
+    # tail word, and a two-row triangle gives the bank two updates in a row.
+    for _ in range(350):
+        eye = rng.choice((0, 0, 1))
+        col = rng.randrange(16)
+        for _ in range(rng.randint(2, 7)):
+            pick = rng.random()
+            if pick < 0.3:
+                case.triangle(block_triangle(case, eye, col, 6, 1, 2), eye)
+            elif pick < 0.7:
+                case.triangle(block_triangle(case, eye, col, rng.choice((6, 7)), 1, 1), eye)
+            else:
+                case.triangle(block_triangle(case, eye, col ^ 8, rng.choice((6, 7)), 1, 1), eye)
+
+    case.finish()
+
+
 def make_small(case):
     rng = case.rng
 
@@ -597,6 +730,7 @@ CASES = {
     "tiled": (make_tiled, 16),
     "large_small": (make_large_small, 17),
     "small": (make_small, 18),
+    "crossing": (make_crossing, 19),
 }
 
 

@@ -21,7 +21,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step signoff-function signoff run signoff/binner.toml --only lock,design,bench,mutants
+step signoff-function signoff run signoff/binner.toml --only lock,design,bench,mutants,coverage -j 4
 step place make place
 step equivalence make equivalence EQ_NETLIST=$placed.v
 step floorplan make check-floorplan

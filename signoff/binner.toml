@@ -88,6 +88,16 @@ built = "build/views/binner_*.lib"
 [power]
 workload = "test=workload"
 
+[[coverage.exclude]]
+module = "csr"
+text = ["default: begin"]
+reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
+
+[[coverage.exclude]]
+module = "bin_command"
+text = ["default: begin"]
+reason = "the command state register is only loaded with one of its five codes, so the default arm of the next-state case is never reached"
+
 # clock leaves of the SoC tree drive the clock pins
 [[timing.port]]
 name = "clk"

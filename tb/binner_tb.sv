@@ -10,6 +10,8 @@ module binner_tb;
   localparam int CLEAR_LOW_MIN = 128;
   localparam int HELD_POINTERS = 4;
   localparam int LANES_MIN = 5;
+  // six-bin streams run at 63/64 in steady state; a finite run gets some slack
+  localparam real SIX_BIN_RATE_MIN = 0.96;
   localparam int MAX_ERRORS = 20;
   localparam int SCRIPT_WORDS = 65536;
   localparam int LIST_WORDS = 262144;
@@ -29,6 +31,7 @@ module binner_tb;
   localparam logic [11:0] REG_HEAD_BASE = 12'h010;
   localparam logic [11:0] REG_TRIANGLES = 12'h020;
   localparam logic [11:0] REG_STALLS = 12'h030;
+  localparam logic [11:0] REG_TABLES = 12'h800;
 
   // ports
   logic clk = 1'b0;
@@ -162,3 +165,4 @@ module binner_tb;
 endmodule
 
 `include "binner_tb_sram_gate.svh"
+`include "binner_tb_isolation.svh"

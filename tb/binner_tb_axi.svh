@@ -1,6 +1,9 @@
   int axi_low_edges = 0;
+  int axi_own_low_edges = 0;
   bit axi_judged = 1'b0;
+  bit response_judged = 1'b0;
   int axi_delay_percent = 0;
+  int axi_lead_percent = 0;
   bit axi_answer_hold = 1'b0;
   bit read_open = 1'b0;
   bit b_waiting = 1'b0;
@@ -11,73 +14,63 @@
   longint ar_taken_cycle = -1;
   longint b_taken_cycle = -1;
   longint r_taken_cycle = -1;
-  bit b_reoffer = 1'b0;
-  logic [1:0] b_reoffer_resp = '0;
-  bit r_reoffer = 1'b0;
-  logic [33:0] r_reoffer_data = '0;
   bit aw_taken_in_reset = 1'b0;
+  bit ar_taken_in_reset = 1'b0;
   bit aw_offered_in_reset = 1'b0;
   bit axi_start_now = 1'b0;
 
   // AXI4-Lite checks
+  // the ready outputs fall from the second edge of either reset, and BVALID and
+  // RVALID from the third edge of axi_rst_n alone
   always @(posedge axi_clk) begin
     bit axi_low;
 
     axi_low = axi_rst_n !== 1'b1 || rst_n !== 1'b1;
     if (axi_low_edges >= 2) begin
-      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
-        fail("an AXI ready or valid output is not low in reset");
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0) begin
+        fail("an AXI ready output is not low in reset");
       end
       axi_judged = 1'b1;
     end
+    if (axi_own_low_edges >= 3) begin
+      if ({s_axi_bvalid, s_axi_rvalid} !== 2'b0) begin
+        fail("BVALID or RVALID is not low in an AXI reset");
+      end
+      response_judged = 1'b1;
+    end
 
     if (axi_judged) begin
-      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
-        fail("unknown value on an AXI handshake output");
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready})) begin
+        fail("unknown value on an AXI ready output");
       end
       if (s_axi_awready !== s_axi_wready) begin
         fail("AWREADY and WREADY differ");
       end
-      if (b_waiting && !axi_low) begin
+    end
+
+    if (response_judged) begin
+      if ($isunknown({s_axi_bvalid, s_axi_rvalid})) begin
+        fail("unknown value on BVALID or RVALID");
+      end
+
+      // once offered, a response stays until its handshake unless axi_rst_n falls
+      if (b_waiting && axi_rst_n === 1'b1) begin
         if (s_axi_bvalid !== 1'b1) begin
-          fail("BVALID withdrawn before BREADY");
+          fail($sformatf("BVALID withdrawn before BREADY%s", rst_n !== 1'b1 ? " in a core reset" : ""));
         end else if (s_axi_bresp !== b_held) begin
           fail("BRESP changed while waiting for BREADY");
         end
       end
-      if (r_waiting && !axi_low) begin
+      if (r_waiting && axi_rst_n === 1'b1) begin
         if (s_axi_rvalid !== 1'b1) begin
-          fail("RVALID withdrawn before RREADY");
+          fail($sformatf("RVALID withdrawn before RREADY%s", rst_n !== 1'b1 ? " in a core reset" : ""));
         end else if ({s_axi_rresp, s_axi_rdata} !== r_held) begin
           fail("RDATA or RRESP changed while waiting for RREADY");
         end
       end
+    end
 
-      // an answer withdrawn by a core reset comes back unchanged
-      if (rst_n !== 1'b1 && axi_rst_n === 1'b1) begin
-        if (s_axi_bvalid === 1'b1 && write_open && !s_axi_bready && !b_reoffer) begin
-          b_reoffer = 1'b1;
-          b_reoffer_resp = s_axi_bresp;
-        end
-        if (s_axi_rvalid === 1'b1 && read_open && !s_axi_rready && !r_reoffer) begin
-          r_reoffer = 1'b1;
-          r_reoffer_data = {s_axi_rresp, s_axi_rdata};
-        end
-      end else if (!axi_low && axi_low_edges == 0) begin
-        if (b_reoffer && s_axi_bvalid === 1'b1) begin
-          if (s_axi_bresp !== b_reoffer_resp) begin
-            fail("BRESP changed across a core reset");
-          end
-          b_reoffer = 1'b0;
-        end
-        if (r_reoffer && s_axi_rvalid === 1'b1) begin
-          if ({s_axi_rresp, s_axi_rdata} !== r_reoffer_data) begin
-            fail("RDATA or RRESP changed across a core reset");
-          end
-          r_reoffer = 1'b0;
-        end
-      end
-
+    if (axi_judged) begin
       // responses end accesses before new ones are taken; an answer that
       // meets the first edge of a reset may still show on the next one
       if (s_axi_bvalid === 1'b1) begin
@@ -104,6 +97,9 @@
       // a slave may note a write from its valids, even on the edge that resets it
       if (s_axi_awvalid && s_axi_wvalid && axi_low && !write_open) begin
         aw_offered_in_reset = 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1 && !s_axi_awvalid) begin
+        fail("write data taken without AWVALID");
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1) begin
         if (!s_axi_wvalid) begin
@@ -140,6 +136,7 @@
         end
         read_open = 1'b1;
         ar_taken_cycle = cycle;
+        ar_taken_in_reset = axi_low;
       end
     end
 
@@ -147,13 +144,12 @@
     if (axi_rst_n !== 1'b1) begin
       write_open = 1'b0;
       read_open = 1'b0;
-      b_reoffer = 1'b0;
-      r_reoffer = 1'b0;
     end
     axi_low_edges = axi_low ? axi_low_edges + 1 : 0;
-    b_waiting = axi_judged && !axi_low && s_axi_bvalid === 1'b1 && !s_axi_bready;
+    axi_own_low_edges = axi_rst_n !== 1'b1 ? axi_own_low_edges + 1 : 0;
+    b_waiting = response_judged && axi_rst_n === 1'b1 && s_axi_bvalid === 1'b1 && !s_axi_bready;
     b_held = s_axi_bresp;
-    r_waiting = axi_judged && !axi_low && s_axi_rvalid === 1'b1 && !s_axi_rready;
+    r_waiting = response_judged && axi_rst_n === 1'b1 && s_axi_rvalid === 1'b1 && !s_axi_rready;
     r_held = {s_axi_rresp, s_axi_rdata};
   end
 
@@ -184,6 +180,16 @@
     s_axi_awaddr = address;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
+
+    // now and then one channel leads the other by a few cycles
+    if (axi_lead_percent != 0 && chance(axi_lead_percent)) begin
+      if (chance(50)) begin
+        s_axi_awvalid = 1'b1;
+      end else begin
+        s_axi_wvalid = 1'b1;
+      end
+      repeat (1 + random_below(4)) @(negedge clk);
+    end
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
     while (!taken && !dropped) begin

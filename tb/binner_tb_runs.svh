@@ -45,6 +45,17 @@
     axi_rst_n = 1'b1;
   endtask
 
+  // a core reset with both sides down, and another case loaded while it lasts
+  task automatic restart_case(input string name);
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    load_case(name);
+    repeat (CORE_RESET_MIN) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+  endtask
+
   task automatic finish_case();
     int held;
     wait_quiet(64);
@@ -75,6 +86,42 @@
     for (int k = 0; k < count; k++) begin
       vertex_queue.push_back(with_id(chosen_vertex[k], id));
     end
+  endtask
+
+  // copies of the kept triangle at full pace go in at one vertex a cycle
+  task automatic check_full_rate(input int triangles, input string what);
+    longint vertices;
+    longint cycles;
+
+    close_segment();
+    vertices = rate_vertices;
+    cycles = rate_cycles;
+    for (int t = 0; t < triangles; t++) begin
+      send_chosen(new_bench_id(), 3);
+    end
+    wait_vertices_drained();
+    close_segment();
+    if (rate_vertices - vertices != rate_cycles - cycles) begin
+      fail($sformatf("%s: %0d vertices took %0d cycles", what, rate_vertices - vertices, rate_cycles - cycles));
+    end
+    wait_quiet(64);
+  endtask
+
+  // directed triangles, for a case that leaves identity warps on eye 0
+  function automatic logic [63:0] vertex_at(input int x, input int y, input logic [23:0] id);
+    return {8'h0, id, 16'(y), 16'(x)};
+  endfunction
+
+  task automatic send_bin(input int row, input int col, input logic [23:0] id);
+    vertex_queue.push_back(vertex_at(512 * col + 100, 512 * row + 100, id));
+    vertex_queue.push_back(vertex_at(512 * col + 400, 512 * row + 120, id));
+    vertex_queue.push_back(vertex_at(512 * col + 250, 512 * row + 400, id));
+  endtask
+
+  task automatic send_strip(input int row, input int columns, input logic [23:0] id);
+    vertex_queue.push_back(vertex_at(16, 512 * row + 28, id));
+    vertex_queue.push_back(vertex_at(512 * columns - 16, 512 * row + 28, id));
+    vertex_queue.push_back(vertex_at(256 * columns, 512 * row + 428, id));
   endtask
 
   function automatic logic [63:0] opening_vertex(input int position);
@@ -159,6 +206,9 @@
     run_script(0, script_lines);
     finish_case();
     $display("FIGURE vertex_rate %0.4f", vertex_rate());
+    if (rate_vertices != rate_cycles) begin
+      fail($sformatf("sustained stream took %0d vertices in %0d cycles", rate_vertices, rate_cycles));
+    end
     report_first_writes("first_write_max");
   endtask
 
@@ -168,6 +218,9 @@
     run_script(0, script_lines);
     finish_case();
     $display("FIGURE six_bin_rate %0.4f", vertex_rate());
+    if (vertex_rate() < SIX_BIN_RATE_MIN) begin
+      fail($sformatf("six-bin stream ran at %0.4f vertices a cycle, below %0.2f", vertex_rate(), SIX_BIN_RATE_MIN));
+    end
     report_first_writes("six_bin_first_write_max");
   endtask
 
@@ -208,9 +261,12 @@
     list_pace = LIST_RANDOM;
     chunk_mode = CHUNKS_RANDOM;
     axi_delay_percent = 40;
+    axi_lead_percent = 30;
     start_run("random", 400000);
     run_script(0, script_lines);
     finish_case();
+    $display("binner_tb: %0d stall cycles since the case's last clear", stalls_seen);
+    expect_read(REG_STALLS, 32'(stalls_seen), OKAY, "stall cycles since the case's last clear");
   endtask
 
   // configuration between phases, with a read and a write offered together
@@ -221,13 +277,17 @@
     bit write_dropped;
     bit read_dropped;
     longint start;
+    int lead_percent;
 
     wait_vertices_drained();
     start = cycle;
+    lead_percent = axi_lead_percent;
+    axi_lead_percent = 0;
     fork
       axi_write(REG_CONTROL, control, 4'hf, write_response, write_dropped);
       axi_read(REG_GRID, data, read_response, read_dropped);
     join
+    axi_lead_percent = lead_percent;
     if (write_dropped || read_dropped || write_response !== OKAY || read_response !== OKAY || data !== grid) begin
       fail($sformatf("%s: write answered %0d, read answered %0d with %h, expected %h", what, write_response,
                      read_response, data, grid));
@@ -244,6 +304,7 @@
     list_ready_percent = 85;
     chunk_mode = CHUNKS_RANDOM;
     axi_delay_percent = 15;
+    axi_lead_percent = 30;
     start_run("config", 400000);
     write_read_together(32'h0, 32'h2020, "write and read together after reset");
     run_script(0, script_lines);
@@ -392,9 +453,20 @@
       fail($sformatf("status %h after the drain time-out, expected intake open and bit 4 set", status));
     end
 
-    // chunks again: the crossing goes on
+    // a table read waits on the same crossing, gives up and returns zero
+    expect_read(REG_TABLES, 32'h0, SLVERR, "table read with a crossing waiting");
+    if (r_taken_cycle - ar_taken_cycle < DRAIN_TIMEOUT || r_taken_cycle - ar_taken_cycle > DRAIN_TIMEOUT + 64) begin
+      fail($sformatf("table read gave up %0d cycles after it was taken, expected %0d", r_taken_cycle - ar_taken_cycle,
+                     DRAIN_TIMEOUT));
+    end
+
+    // chunks again: every waiting crossing goes on and keeps its primitive
     chunk_mode = CHUNKS_ALWAYS;
     wait_quiet(64);
+    expect_write(REG_COMMAND, 32'h2, 4'h1, OKAY, "flush once free chunks return");
+    wait_quiet(64);
+    keys = chosen_keys;
+    check_directed_lists(frame_head_base[frame], keys, ids, "copies once free chunks return");
     held = held_pointers();
     $display("binner_tb: %0d free chunks held before the clear", held);
 
@@ -423,6 +495,55 @@
     pulse_both_resets(CORE_RESET_MIN);
     run_script(0, script_lines);
     finish_case();
+
+    // a free chunk every few hundred cycles, so that crossings wait with updates
+    // queued behind them
+    chunk_mode = CHUNKS_DROUGHT;
+    list_pace = LIST_RANDOM;
+    restart_case("crossing");
+    run_script(0, script_lines);
+    finish_case();
+
+    // Every bank waits on a crossing with a hit queued behind it when a clear
+    // comes. Columns 7 to 14 of row 6 start at slots 55 to 62 and fall in the
+    // eight banks, so each is filled to slot 62 first. The clear runs with no
+    // pointer held, and the supplier stays quiet until the strips.
+    list_pace = LIST_HIGH;
+    chunk_mode = CHUNKS_OFF;
+    expect_write(REG_COMMAND, 32'h1, 4'h1, OKAY, "clear before the crossings");
+    for (int col = 7; col <= 14; col++) begin
+      for (int k = start_slot(6, col); k < 63; k++) begin
+        send_bin(6, col, new_bench_id());
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int col = 7; col <= 14; col++) begin
+        send_bin(6, col, new_bench_id());
+      end
+    end
+    wait_vertices_drained();
+    wait_cycles(200);
+    axi_read(REG_STATUS, status, response, dropped);
+    if (dropped || response !== OKAY || status[4] !== 1'b1) begin
+      fail($sformatf("status %h with every bank at a crossing, expected bit 4 set", status));
+    end
+    expect_write(REG_COMMAND, 32'h1, 4'h1, OKAY, "clear with crossings waiting and hits queued");
+
+    // nothing from before the clear may follow it
+    chunk_mode = CHUNKS_ALWAYS;
+    ids.delete();
+    for (int k = 0; k < 3; k++) begin
+      ids.push_back(new_bench_id());
+      send_strip(6, grid_columns, ids[k]);
+    end
+    wait_vertices_drained();
+    expect_write(REG_COMMAND, 32'h2, 4'h1, OKAY, "flush after the strips");
+    wait_quiet(64);
+    keys.delete();
+    for (int col = 0; col < grid_columns; col++) begin
+      keys.push_back(list_key(0, 6, col));
+    end
+    check_directed_lists(frame_head_base[frame], keys, ids, "strips after a clear with hits queued");
   endtask
 
   // clear with entries held back, head base without clear, reset inside a triangle
@@ -470,8 +591,18 @@
     join
     wait_quiet(64);
 
+    // the clear hands back the credits of the discarded triangles, and the
+    // credits of a finished burst all come back too
+    check_full_rate(40, "first burst after a clear that discarded queued triangles");
+    check_full_rate(40, "second burst once the first has drained");
+
     // head base write, one triangle and a flush
     expect_write(REG_HEAD_BASE, {8'h0, head_base}, 4'hf, OKAY, "head base write");
+    send_chosen(new_bench_id(), 3);
+
+    // a write of the unused byte alone still runs a clear, which drops that triangle
+    wait_vertices_drained();
+    expect_write(REG_HEAD_BASE, 32'h5a00_0000, 4'h8, OKAY, "head base write of the unused byte");
     ids.push_back(new_bench_id());
     send_chosen(ids[0], 3);
     wait_vertices_drained();
@@ -520,25 +651,43 @@
     word_mask = word_address >= 12'h800 ? 32'h0fffffff : 32'h0000ffff;
     axi_read(word_address, word_value, response, dropped);
 
-    // answers waiting when the core is reset come back unchanged
-    for (int write = 0; write < 2; write++) begin
+    // answers offered when the core is reset, taken in the reset or after it.
+    // control is cleared by the reset, yet its read returns the value it had
+    // when the read was answered
+    for (int n = 0; n < 4; n++) begin
+      bit write;
+      bit during;
+      longint taken;
+
+      write = n[0];
+      during = n[1];
+      expect_write(REG_CONTROL, 32'h1, 4'h1, OKAY, "control before a core reset");
       axi_answer_hold = 1'b1;
       fork
-        if (write != 0) begin
+        if (write) begin
           expect_write(REG_CONTROL, 32'h1, 4'h1, OKAY, "write answered across a core reset");
         end else begin
-          expect_read(REG_GRID, grid_shadow, OKAY, "read answered across a core reset");
+          expect_read(REG_CONTROL, 32'h1, OKAY, "read of control answered across a core reset");
         end
         begin
           while (s_axi_bvalid !== 1'b1 && s_axi_rvalid !== 1'b1) begin
             @(posedge clk);
           end
           wait_cycles(4);
-          pulse_core_reset(CORE_RESET_MIN);
-          wait_cycles(4);
-          axi_answer_hold = 1'b0;
+          fork
+            pulse_core_reset(CORE_RESET_MIN);
+            begin
+              wait_cycles(during ? 3 : CORE_RESET_MIN + 4);
+              axi_answer_hold = 1'b0;
+            end
+          join
         end
       join
+      taken = write ? b_taken_cycle : r_taken_cycle;
+      if (during && (taken < core_reset_start || taken >= core_reset_start + CORE_RESET_MIN)) begin
+        fail($sformatf("answer offered across a core reset taken at cycle %0d, not in the reset", taken));
+      end
+      expect_read(REG_CONTROL, 32'h0, OKAY, "control after a core reset with an answer offered");
     end
 
     // core resets in mid-traffic, of random length
@@ -652,6 +801,38 @@
       if (!dropped) begin
         word_value = data;
       end
+    end
+
+    // core reset alone while a read waits: answered SLVERR with zero data
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [1:0] read_response;
+      bit read_dropped;
+
+      send_chosen(new_bench_id(), 2);
+      wait_triangle_position(2);
+      fork
+        axi_read(word_address, data, read_response, read_dropped);
+        begin
+          repeat (offset) @(posedge axi_clk);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (read_dropped) begin
+        fail($sformatf("core reset at %0d: waiting read not answered", offset));
+      end else if (ar_taken_in_reset) begin
+        if (!((read_response === OKAY && data === word_value) || (read_response === SLVERR && data === 32'h0))) begin
+          fail($sformatf("core reset at %0d: read answered %0d with %h", offset, read_response, data));
+        end
+      end else if (ar_taken_cycle < core_reset_start) begin
+        if (read_response !== SLVERR || data !== 32'h0) begin
+          fail($sformatf("core reset at %0d: waiting read answered %0d with %h, expected SLVERR and 0", offset,
+                         read_response, data));
+        end
+      end else if (read_response !== OKAY || data !== word_value) begin
+        fail($sformatf("core reset at %0d: read taken after the reset answered %0d with %h, expected %h", offset,
+                       read_response, data, word_value));
+      end
+      wait_quiet(32);
     end
 
     // both resets while a write waits: never applied

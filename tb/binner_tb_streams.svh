@@ -6,6 +6,7 @@
   localparam int CHUNKS_OFF = 1;
   localparam int CHUNKS_SPACED = 2;
   localparam int CHUNKS_RANDOM = 3;
+  localparam int CHUNKS_DROUGHT = 4;
 
   localparam int LIST_HIGH = 0;
   localparam int LIST_LOW = 1;
@@ -56,6 +57,8 @@
   longint pointer_cycle [bit [23:0]];
   logic [23:0] window_takes [$];
   longint chunks_taken = 0;
+  int pointers_held = 0;
+  bit fc_judged = 1'b0;
   logic next_fc_valid = 1'b0;
   logic [23:0] next_fc_data = '0;
 
@@ -68,6 +71,9 @@
   longint beats_taken = 0;
   longint entries_taken = 0;
   longint quiet_cycles = 0;
+
+  // cycles with a vertex offered and refused since the last clear or core reset
+  longint stalls_seen = 0;
   logic next_lst_ready = 1'b0;
 
   // L2, by entry address
@@ -107,7 +113,7 @@
 
   function automatic bit is_clear_write(input logic [11:0] address, input logic [31:0] data,
                                         input logic [3:0] strobe);
-    return (address == REG_COMMAND && strobe[0] && data[0]) || (address == REG_HEAD_BASE && strobe[2:0] != 0);
+    return (address == REG_COMMAND && strobe[0] && data[0]) || address == REG_HEAD_BASE;
   endfunction
 
   function automatic bit is_flush_write(input logic [11:0] address, input logic [31:0] data,
@@ -160,6 +166,7 @@
       end
     end
     frame = old_frame + 1;
+    stalls_seen = 0;
     frame_head_base[frame] = head_base;
     frame_flushed[frame] = 1'b0;
     clear_window = 1'b0;
@@ -172,6 +179,7 @@
         chunk_pool.push_front(chunk);
       end
     end
+    pointers_held = held_pointers();
   endfunction
 
   function automatic void apply_write(input logic [11:0] address, input logic [31:0] data,
@@ -277,6 +285,9 @@
           fail($sformatf("chunk %h linked a second time (at %h)", value, address));
         end
         pointer_link_frame[value] = entry_frame;
+        if (entry_frame == frame) begin
+          pointers_held--;
+        end
       end
       default: ;
     endcase
@@ -403,6 +414,7 @@
     end
     pointer_frame[chunk] = frame;
     pointer_cycle[chunk] = cycle;
+    pointers_held++;
     if (clear_window) begin
       window_takes.push_back(chunk);
     end
@@ -413,6 +425,7 @@
       case (chunk_mode)
         CHUNKS_SPACED: chunk_gap = chunk_spacing - 1;
         CHUNKS_RANDOM: chunk_gap = chance(50) ? random_below(8) : 0;
+        CHUNKS_DROUGHT: chunk_gap = 150 + random_below(300);
         default: chunk_gap = 0;
       endcase
     end
@@ -455,6 +468,9 @@
     bit vertex_take;
     bit chunk_take;
     bit beat_take;
+    int held_before;
+    int counted_take;
+    int held_now;
 
     cycle++;
     if (cycle > watchdog_limit) begin
@@ -520,17 +536,31 @@
       end
     end
 
+    held_before = pointers_held;
     if (chunk_take) begin
       note_chunk(fc_data);
     end
+    counted_take = pointers_held - held_before;
     if (beat_take) begin
       note_beat(lst_data);
     end
+
+    // fc_ready is high whenever fewer than four pointers are held, outside
+    // resets and clears. a pointer leaves the count when its link is taken,
+    // which is never before the block used it
+    held_now = pointers_held - counted_take;
+    if (fc_judged && !core_low && !clear_window && fc_ready !== 1'b1 && held_now < HELD_POINTERS) begin
+      fail($sformatf("fc_ready low with %0d free chunks held", held_now));
+    end
+    fc_judged = !core_low && !clear_window && (fc_judged || fc_ready === 1'b1);
     list_waiting = core_judged && !core_low && lst_valid === 1'b1 && !lst_ready;
     list_held = lst_data;
     quiet_cycles = lst_valid === 1'b1 ? 0 : quiet_cycles + 1;
     if (vertex_take) begin
       note_vertex(vtx_data);
+    end
+    if (core_judged && !core_low && vtx_valid && vtx_ready !== 1'b1) begin
+      stalls_seen++;
     end
 
     if (core_low) begin
