@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place grt cts route final gds picture check-floorplan early clean FORCE
+.PHONY: synth floorplan place grt cts route eco final gds picture check-floorplan early clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(STAMPS)/floorplan
@@ -38,6 +38,7 @@ place: $(STAMPS)/place
 cts: $(STAMPS)/cts
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 gds: $(STAMPS)/gds
 
@@ -58,12 +59,13 @@ $(eval $(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/fl
 $(eval $(call stage,place,$(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl,$(RESULTS)/3_place.def))
 $(eval $(call stage,cts,$(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl,$(RESULTS)/4_cts.odb))
 $(eval $(call stage,grt,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb))
-$(eval $(call stage,route,$(STAMPS)/grt,$(RESULTS)/5_route.odb))
-$(eval $(call stage,final,$(STAMPS)/route flow/final_report.tcl,$(RESULTS)/6_final.def))
+$(eval $(call stage,route,$(STAMPS)/grt,$(RESULTS)/5_3_fillcell.odb))
+$(eval $(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_check.tcl,$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,$(STAMPS)/eco flow/final_report.tcl,$(RESULTS)/6_final.def))
 $(eval $(call stage,gds,$(STAMPS)/final,$(RESULTS)/6_final.gds))
 
 # stages
-.PHONY: run-floorplan run-place run-cts run-grt run-route run-final run-gds
+.PHONY: run-floorplan run-place run-cts run-grt run-route run-eco run-final run-gds
 
 run-floorplan:
 	mkdir -p $(RESULTS)
@@ -85,7 +87,12 @@ run-grt:
 	$(ORFS) do-5_1_grt
 
 run-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The eco reads 5_3_fillcell.odb and writes 5_route.odb and 5_route.sdc, which
+# the final stage reads, so a rerun starts again from the routed database.
+run-eco:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 run-final:
 	$(ORFS) do-finish

@@ -1299,3 +1299,120 @@ tree with one ``BUFx4_ASAP7_75t_L`` for each 32 flops and one
 
 The RTL drives ``scan_out`` with 0. The chains exist only in the netlist that
 layout writes.
+
+Changes after freeze
+--------------------
+
+The RTL of ``binner`` was first frozen at commit 0b4707a. The closure after it
+changed the RTL for the reasons given with each change (review item S6, the SRAM
+clock gates and the operand isolation), and the RTL is frozen again at the
+commit named in the README. The frozen database is the
+layout that ``make`` builds from that RTL with the constraints and flow
+scripts that are frozen with it, the timing ECO stage below included. These
+files are never edited afterwards, so that ``make`` at any later commit
+rebuilds the same database. A change after freeze is a script that edits the
+frozen database, with a sign-off configuration and make targets of its own.
+
+Timing ECO stage
+~~~~~~~~~~~~~~~~
+
+Every build runs the stage ``eco`` between ``route`` and ``final``, so the
+final report, the netlist and the GDS are made from its result. It reads the
+routed and filled database ``5_3_fillcell.odb`` and writes ``5_route.odb`` and
+``5_route.sdc``. It never reads its own output, so a rerun starts again from
+the routed database.
+
+The stage extracts the routed wires with the platform's extraction rules and
+reads the result into each corner by itself. ASAP7 has one set of rules, so
+one extraction serves both corners. The stage repairs only what is below the
+margins in the table. When nothing is, the routed database is copied through
+unchanged and the log says so (FLW-0961).
+
+.. list-table:: Repair margins of the timing ECO
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - margin
+   * - setup slack
+     - slow
+     - 5 ps
+   * - hold slack
+     - fast
+     - 5 ps
+   * - slew, capacitance and fanout
+     - slow and fast
+     - no violation
+
+Register to register, the stage reads hold at the fast corner within 0.5 ps of
+sign-off. On paths from ports the two differ by a few ps in either direction,
+because the flow picks the reference register of the port budgets for both
+corners at once and sign-off picks it for each corner alone. The hold margin
+covers that difference.
+
+A repair runs in this order. The fillers are removed, and the limits, setup
+and hold are repaired without the cells that the flow bars. The new and
+resized cells are legalized while every other cell is locked in place. The
+nets whose pins changed or moved lose their wires and are routed again,
+globally and then in detail, and the fillers and supply connections are
+restored. The result is then checked, and the stage fails on any DRC
+violation, antenna violation or open net.
+
+.. list-table:: Messages of the timing ECO stage (log ``5_4_eco.log``)
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - FLW-0960
+     - worst setup slack at the slow corner, worst hold slack at the fast
+       corner and the count of slew, capacitance and fanout violations, before
+       and after the repair
+   * - FLW-0961
+     - nothing is below the margins, and the database passes through unchanged
+   * - FLW-0962
+     - cells added and resized, unchanged cells that the repair had moved and
+       that were put back, and nets routed again
+   * - FLW-0963
+     - the router found no access to a pin, and that pin's net is routed again
+   * - FLW-0964
+     - setup or hold still fails after the repair. The stage goes on, and
+       sign-off judges the result
+   * - FLW-0965
+     - the routed result has DRC or antenna violations or open nets, and the
+       stage fails
+   * - FLW-0966
+     - the routed result is clean
+   * - FLW-0967
+     - the repair chose a barred cell, and the stage fails
+
+Functional change
+~~~~~~~~~~~~~~~~~
+
+A change of function or of the tests after freeze is kept apart from the frozen
+files. It consists of the following parts, each named after the change (here
+``NAME``):
+
+- a patch ``eco/NAME.patch`` of the RTL, the testbench or the tests. The make
+  targets of the change apply it to a copy of the tree under
+  ``build/eco/NAME``, never to ``rtl/``, ``tb/`` or ``tests/`` themselves;
+- a script ``flow/eco_NAME.tcl`` that edits the frozen database. It copies the
+  changed registers' fan-in cones from the netlist synthesized from the
+  patched copy, and then places, routes and fills as the timing ECO stage does;
+- a sign-off configuration ``signoff/binner_NAME.toml`` that includes the same
+  locked limits as ``signoff/binner.toml`` and adds a ``[frozen]`` table. Its
+  ``design`` and ``files.synth`` name the patched copy and its netlist, so that
+  the logic checks compare the layout with the changed function;
+- make targets ``eco-NAME``, which builds the changed database, and
+  ``signoff-NAME``, which runs the sign-off command on it with that
+  configuration.
+
+The ``[frozen]`` table names the DEF of the frozen database as ``start`` and keeps at
+least ``pins``, ``pin_order`` and ``outline``. A change that must not move
+cells also keeps ``placement``, and a metal-only change keeps
+``base_layers``. Every entry under ``except`` (a removed cell, an added flop on
+the clock tree) has a reason. The limits of the specification are unchanged by
+a change, and a configuration may only tighten them.
+
+A change is recorded in ``runs/`` like any run, with the figures that the
+``frozen`` check gives (cells added, removed, resized and moved, nets routed
+again) beside slack and the routing figures.
