@@ -1024,9 +1024,10 @@ in the next cycle as follows.
 Every term is a flop output or an OR of flop outputs, and none depends on the
 read data, so the read-modify-write path through the SRAM is unchanged. A
 reset clears the enable flop, and no access can follow a reset cycle either.
-The testbench asserts, at every rising edge of ``clk``, that a wrapper whose
-macro is enabled (``ce_in``, ``ren_in`` or ``wen_in`` high) has its gate
-enable high.
+An assertion in each wrapper states, at every rising edge of ``clk``, that a
+macro that is enabled (``ce_in``, ``ren_in`` or ``wen_in`` high) has its gate
+enable high. It is evaluated in the four-state simulator's runs of the
+testbench, where a tail-bank enable without ``clearing`` was seen to fail it.
 
 With the gates closed the macros draw leakage alone, 0.129 mW each. The
 figures below come from the project's power check, which simulates the final
@@ -1130,12 +1131,13 @@ The other datapaths are left as they are, for these reasons:
   read-modify-write loop through the SRAM read data and on the scheduler's
   grant path, which are kept free of isolation logic.
 
-The isolation cannot be seen at the ports. The testbench binds checkers into
-``tri_queue`` and ``coverage`` that assert, in every cycle out of reset, that
-the queue output is unchanged while the queue is empty, that ``shown_slot``
-equals ``read_slot`` while it is not, and that every lane without a test has
-``base`` equal to its value and a zero ``increment``. A netlist has no such
-modules, so a netlist run of the testbench goes without these checks.
+The isolation cannot be seen at the ports. Assertions beside the logic in
+``tri_queue`` and ``coverage`` state, in every cycle out of reset, that the
+queue output is unchanged while the queue is empty, that ``shown_slot`` equals
+``read_slot`` while it is not, and that every lane without a test has ``base``
+equal to its value and a zero ``increment``. They are evaluated in the
+four-state simulator's runs of the testbench, where a lane adder left
+unisolated was seen to fail them.
 
 .. list-table:: Standard-cell power at TT and setup slack at SS
    :header-rows: 1

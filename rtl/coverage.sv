@@ -249,6 +249,13 @@ module coverage #(
     always_ff @(posedge lane_clk) begin
       value <= sum;
     end
+
+    // operand isolation of the lane adders, which the ports cannot show
+    if (lane == 0) begin : g_first_held
+      held_without_test : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !busy && !tri_valid |-> base === value && increment === '0);
+    end else begin : g_other_held
+      held_without_test : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (!busy && !tri_valid) || (busy && !lane_used[lane]) |-> base === value && increment === '0);
+    end
   end
 
   always_comb begin

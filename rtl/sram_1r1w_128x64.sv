@@ -34,4 +34,7 @@ module sram_1r1w_128x64 (
     .wmask_in({64{1'b1}})
   );
 
+  // a macro access needs an open gate
+  access_gated : assert property (@(posedge clk) (read_enable || write_enable) |-> clock_enable);
+
 endmodule

@@ -29,4 +29,7 @@ module sram_sp_64x28 (
     .rd_out(read_data)
   );
 
+  // a macro access needs an open gate
+  access_gated : assert property (@(posedge clk) (enable) |-> clock_enable);
+
 endmodule

@@ -170,4 +170,8 @@ module tri_queue #(
 
   no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count < COUNT_WIDTH'(DEPTH) || pop));
 
+  // operand isolation of the head, which the ports cannot show
+  held_while_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !out_valid |-> out_entry === $past(out_entry));
+  head_shown : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid |-> shown_slot === read_slot);
+
 endmodule

@@ -164,5 +164,3 @@ module binner_tb;
 
 endmodule
 
-`include "binner_tb_sram_gate.svh"
-`include "binner_tb_isolation.svh"
