@@ -1,5 +1,6 @@
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 TOOLS_MK ?= tools/tools.mk
 
 include $(TOOLS_MK)
