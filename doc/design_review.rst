@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements,
 with the kit's LEF and Liberty files for figures. No flow or simulation was run
-for the review. A second reading of the plan added cases S1 to S5. Each row gives
+for the review. A second reading of the plan added cases S1 to S5. A reading of
+the signed-off block before hand-off (run 3) added S6 and C1 to C6. Each row gives
 the failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -177,3 +178,58 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        reset, and a read returns the value from when it was answered.
      - ``test=resets`` (responses held across a core reset and taken in it or
        after it); the bench's AXI monitor fails a withdrawal in every run
+   * - C1 outline follows the netlist
+     - The floorplan sized the die from the netlist on every run, so an RTL
+       change after freeze would also move the die that the top has planned
+       for.
+     - medium
+     - Closed. The floorplan takes the outline at RTL freeze (157.95 x 105.30
+       um) as fixed, and utilization moves instead (57.2% of the core after
+       routing in run 5).
+     - ``make check-floorplan`` fails on another outline; sign-off goal
+       ``die_area_um2``
+   * - C2 no operand isolation
+     - The requirements ask for clock gating and operand isolation, and the
+       RTL had only gating. The coverage lanes beyond a triangle's box went on
+       adding their steps, and the queue head toggled whenever the queue ran
+       empty.
+     - medium
+     - Closed. The queue shows the slot last taken while empty, and each lane
+       holds its operands without a test. Every select is a flop that replaces
+       an existing select, so no gate joins a tight path.
+     - assertions in ``tri_queue`` and ``coverage``, evaluated in the
+       four-state bench runs; ``make check-power``
+   * - C3 SRAM clocks ungated
+     - The ten SRAM clock pins sat on the free-running clock, and their views
+       charge every edge, so the macros took 49.7 of the block's 51.2 mW at
+       idle (run 3).
+     - medium
+     - Closed. Each wrapper gates its macro from a registered access condition
+       that covers every access and is off the tail read-modify-write loop.
+       Block power at idle fell to 2.6 mW (run 5, estimate).
+     - assertion ``access_gated`` in each wrapper; ``make check-power``
+   * - C4 hold buffers on scan paths
+     - Run 3 needed 4,805 hold buffers, 1,879 chains of them in front of scan
+       inputs, because chains stitched by location crossed clock leaves 5,938
+       times and the platform barred the HB delay cells.
+     - medium
+     - Closed. The chains are regrouped by clock leaf after the tree is built,
+       and the HB cells are freed for hold repair after the tree. Run 5 has
+       1,151 hold buffers and a sign-off hold slack of +9.6 ps.
+     - ``runs/run04_hold.rst``; ``make check-scan`` on the final netlist
+   * - C5 assertions on an unknown reset
+     - ``disable iff (!rst_n)`` does not disable on X, so four RTL assertions
+       fired from an all-X start, and the four-state reset test held every
+       assertion off for 8 cycles. ``tb/run.sh`` ignored the simulator's exit
+       code.
+     - low
+     - Closed. The assertions disable on ``rst_n !== 1'b1``, the hold-off is
+       gone, and a run fails on a non-zero exit as well.
+     - ``make check-xprop``; ``tb/run.sh``
+   * - C6 bench checks bound inside the design
+     - The checkers of the SRAM gate enables and of the isolation were bound
+       into RTL modules from the bench, which the sign-off design check fails
+       (run 5).
+     - low
+     - Closed. The same properties are assertions in the modules themselves.
+     - sign-off ``design`` (run 6)

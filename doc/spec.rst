@@ -1035,8 +1035,9 @@ netlist of a layout on three bench runs and reports power at TT with the
 layout's parasitics. The SRAM views are typical only, so every figure is an
 estimate. The earlier figures are those of the last sign-off run (run 3, RTL
 commit 0b4707a), which a layout of the same RTL with the new layout scripts
-reproduced exactly. The later figures are from a trial layout with the SRAM
-gates, which is not a sign-off run.
+reproduced exactly. The trial figures are from a layout with the SRAM gates
+alone, which is not a sign-off run, and run 5 is the closure layout of commit
+a36388d with the operand isolation as well.
 
 .. list-table:: Block power at TT, estimates
    :header-rows: 1
@@ -1046,20 +1047,28 @@ gates, which is not a sign-off run.
      - run 3, SRAMs (mW)
      - trial, total (mW)
      - trial, SRAMs (mW)
+     - run 5, total (mW)
+     - run 5, SRAMs (mW)
    * - ``test=workload`` (full load)
      - 61.386
      - 49.812
      - 30.295
      - 18.833
+     - 29.847
+     - 18.837
    * - ``test=quarter`` (quarter rate)
      - 53.976
      - 49.748
      - 9.842
      - 5.755
+     - 9.660
+     - 5.756
    * - ``test=idle``
      - 51.238
      - 49.709
      - 2.665
+     - 1.289
+     - 2.643
      - 1.289
 
 The SRAM share of the total falls from 97% to 48% at idle, from 92% to 58% at
@@ -1144,43 +1153,56 @@ unisolated was seen to fail them.
 
    * - figure
      - before (run 3, RTL commit 0b4707a)
-     - after (trial layout, not signed off)
+     - after (trial layout of the isolation alone, not signed off)
+     - run 5, closure layout with the SRAM gates (commit a36388d)
    * - full load, ``test=workload`` (mW)
      - 11.574
      - 11.181
+     - 11.010
    * - quarter rate, ``test=quarter`` (mW, ratio to full load)
      - 4.228, 0.365
      - 4.112, 0.368
+     - 3.904, 0.355
    * - idle, ``test=idle`` (mW, ratio to full load)
      - 1.529, 0.132
      - 1.576, 0.141
+     - 1.354, 0.123
    * - setup, worst, sign-off timing (ps)
      - +19.6
      - +26.0
+     - +40.1
    * - hold, worst, sign-off timing (ps)
      - +2.9
      - +4.0
+     - +9.6
    * - breakpoint search to table address (ps)
      - +344.7
      - +320.6
+     - not measured
    * - table read data to multiplier (ps)
      - +126.3
      - +38.3
+     - not measured
    * - tail read data to bank write data (ps)
      - +13.6
      - +30.9
+     - not measured
    * - tail read data to the bank register (ps)
      - +30.8
      - +19.9
+     - not measured
    * - queue head through the lane adders (ps)
      - +46.4
      - +23.8
+     - not measured
    * - cells synthesized, placed and routed
      - 34,891, 46,913
      - 34,656, 46,421
+     - 34,710, 39,358
 
 Power comes from the project's power check on the routed netlist with its
-parasitics. The worst slacks are the sign-off command's, and the slacks of the
+parasitics. Run 5 adds the SRAM clock gates, the scan regrouping and the ECO
+stage to the isolation, so its column is the closure as a whole. The worst slacks are the sign-off command's, and the slacks of the
 named paths come from the layout flow's parasitics at SS with the sign-off
 constraints. The die outline is unchanged. Full load falls by 0.39 mW and the
 quarter rate by 0.12 mW. Coverage alone falls by 0.41 and 0.15 mW, and the

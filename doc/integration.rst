@@ -1,0 +1,552 @@
+DUGITE-BIN integration notes
+============================
+
+``binner`` is a flat ASAP7 hard macro of 157.950 x 105.300 um. Vertices enter
+on its west edge, bin list entries and free chunks pass on its east edge, and
+the AXI4-Lite slave, clocks, resets and scan ports sit on its south edge. It
+runs at 1.0 GHz on ``clk`` and 500 MHz on ``axi_clk`` at the slow corner (SS,
+0.63 V, 100 C). These notes give what the owner of the GPU top level needs to
+place, clock, reset, time, test and supply the block. The function and the
+registers are given in *DUGITE-BIN specification* and *DUGITE-BIN interface*.
+
+Figures name the run that made them. Run 5 is the closure layout of commit
+a36388d, built from the RTL as frozen again after the changes listed in
+*DUGITE-BIN specification*, section Changes after freeze. Figures marked as
+measured were taken from the routed database of run 5 with the layout flow's
+parasitics. Run 6, the release run, changed only assertions and the testbench,
+and its routed database (``6_final.def``) is identical to that of run 5.
+
+Outline and pins
+----------------
+
+The core lies 1.08 um inside the die on every side (1.080 to 156.870 um by
+1.080 to 104.220 um). Signals route on M2 to M7 and clocks on M4 to M7 inside
+the block. M8 and M9 carry only the power grid. The north edge has no pins.
+
+.. list-table:: Pins by edge and layer (measured on the routed database of run 5, commit a36388d)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span along the edge (um)
+   * - west
+     - M4
+     - ``vtx_valid``, ``vtx_ready``, ``vtx_data[63:0]``
+     - 66
+     - y 0.780 to 104.460
+   * - east
+     - M4
+     - ``lst_valid``, ``lst_ready``, ``lst_data[127:0]``, ``fc_valid``,
+       ``fc_ready``, ``fc_data[23:0]``
+     - 156
+     - y 36.876 to 69.516
+   * - south
+     - M5
+     - ``s_axi_*`` (106 pins), ``clk``, ``axi_clk``, ``rst_n``,
+       ``axi_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 127
+     - x 0.780 to 157.164
+   * - over the core
+     - M9
+     - ``VDD``, ``VSS``
+     - 14 and 15 stripes
+     - see Supplies
+
+Every signal pin is a 0.084 x 0.024 um rectangle on M4 or a 0.024 x 0.084 um
+rectangle on M5, at the die edge. ``clk`` lies at x 94.860 um and ``axi_clk``
+at x 82.380 um. The east pins are held to the band between the two rows of
+tail banks, and the scan inputs are grouped at the east end of the south edge
+(x 156.492 to 157.164 um).
+
+Clocks
+------
+
+``axi_clk`` must be made outside the block from ``clk``, at half its rate, and
+reach its pin edge-aligned with ``clk``. Every path between the two domains is
+timed as an ordinary single-cycle path of 1.0 ns, and the block has no
+synchronizer. Both clock pins were timed as driven by a
+``BUFx8_ASAP7_75t_L`` leaf buffer of the top's tree.
+
+Inside the block the ``axi_clk`` tree is delayed to the insertion delay of the
+``clk`` tree. The port budgets count from the mean clock arrival at the block's
+registers, the mean taken midway between early and late arrival.
+
+.. list-table:: Clock arrival at the registers, from the clock pin (measured on the routed database of run 5, commit a36388d)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean (ps)
+     - ``clk`` range (ps)
+     - ``axi_clk`` mean (ps)
+     - ``axi_clk`` range (ps)
+     - ``axi_clk`` after ``clk`` (ps)
+     - SRAM clock pins (ps)
+   * - SS
+     - 220.4
+     - 178.0 to 237.4
+     - 226.6
+     - 225.9 to 227.8
+     - 6.2
+     - 165.0 to 236.3
+   * - TT
+     - 161.5
+     - 130.2 to 175.5
+     - 165.2
+     - 164.3 to 166.8
+     - 3.7
+     - 120.6 to 173.7
+   * - FF
+     - 128.2
+     - 102.9 to 140.1
+     - 129.3
+     - 128.4 to 131.1
+     - 1.1
+     - 95.4 to 138.5
+
+The ``clk`` mean covers 9,131 flops and the ten SRAMs, and the ``axi_clk``
+mean 87 flops. These figures include the derates of the block's constraints
+and the ``BUFx8_ASAP7_75t_L`` driver. The SRAM column gives the earliest early
+and the latest late arrival at the clock pins of the ten macros. Each SRAM is
+clocked through a clock gate in its wrapper, and that gate is placed on the
+register tree beside its macro. The gates lie inside the block, so the top
+sees no difference at the ports.
+
+The top must balance two things:
+
+* ``clk`` and ``axi_clk`` at the block's pins, which must arrive together. The
+  paths between the domains are single-cycle paths, and any offset between
+  the pins adds to the one between the trees inside (6.2 ps at SS).
+* the neighbours' registers on each stream against the block's registers. The
+  top's tree must reach the block's clock pin one mean insertion delay (the
+  measured table above) before it reaches the neighbours' registers, because the
+  budgets count from that mean. Any skew left comes out of the port budgets.
+
+The timing models state the insertion delay at each clock pin as the earliest
+and the latest arrival at the registers and SRAMs, without derates, in a table
+over the transition at the pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). The table below gives the rising edge at a 30 ps
+transition. These figures differ from the measured ones above, which include
+the derates and the driver and take each register midway between early and
+late arrival. The budgets count from the measured mean.
+
+.. list-table:: Clock insertion delay as the timing models state it, rising edge at a 30 ps transition (run 5, commit a36388d)
+   :header-rows: 1
+
+   * - model
+     - ``clk`` earliest (ps)
+     - ``clk`` latest (ps)
+     - ``axi_clk`` earliest (ps)
+     - ``axi_clk`` latest (ps)
+   * - ``binner_slow``
+     - 163.2
+     - 232.7
+     - 226.7
+     - 237.2
+   * - ``binner_typical``
+     - 122.1
+     - 174.5
+     - 166.7
+     - 174.8
+   * - ``binner_fast``
+     - 97.8
+     - 140.6
+     - 131.2
+     - 137.8
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered at its pin.
+They need no order between them. The vertex source must share ``rst_n``, so
+that it starts again at a triangle boundary.
+
+.. list-table:: Resets (from the specification and the interface)
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone it
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - resets the core (vertex intake, pipelines, queues, held free-chunk
+       pointers, tails, registers, counters) and drops the AXI ready
+       outputs. The AXI logic keeps its state, and an access waiting in the
+       core is answered ``SLVERR``. Breakpoints and tables keep their
+       contents. The block then clears the tails by itself and raises
+       ``vtx_ready`` within 200 ``clk`` cycles.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - resets the AXI channels only. An access already in the core completes
+       there, its response is dropped, and the address channels stay not
+       ready until it has completed.
+
+``vtx_ready``, ``fc_ready`` and ``lst_valid`` fall at the second ``clk`` edge
+with ``rst_n`` low, and the AXI ready outputs at the second ``axi_clk`` edge
+with either reset low. ``BVALID`` and ``RVALID`` follow ``axi_rst_n`` alone
+and fall from the third ``axi_clk`` edge with it low, because AXI lets a valid
+fall before its handshake only on a reset of its own interface. A response
+offered when the core is reset stays offered, unchanged, until the master
+takes it, during the core reset or after it. A read of a register that the
+core reset clears returns the value from before the reset. A response not yet
+offered when the core is reset is offered once the core has left reset. The
+top may therefore reset the core alone while an AXI response is outstanding
+(*Design review*, item S6).
+
+The first AXI access is taken at the 5th ``axi_clk`` edge after ``axi_rst_n``
+rises and at the 11th ``clk`` edge after ``rst_n`` rises (the 12th when the
+11th is not an ``axi_clk`` edge), at the earliest. ``fc_ready`` stays low
+until the automatic clear after a core reset has ended.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers. The minimum delay outside is 0 for every port, so
+the block meets hold with no delay outside it. The clocks run at 1.0 ns
+(``clk``) and 2.0 ns (``axi_clk``) in functional mode and both at 10 ns in
+shift mode, with 30 ps setup and 8 ps hold uncertainty in both modes.
+
+.. list-table:: Input and output delays outside the block (the specification's limits)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional, input and output (ns)
+     - shift, input and output (ns)
+   * - ``vtx_*``
+     - ``clk``
+     - 0 to 0.400
+     - 0 to 0.400
+   * - ``fc_*``
+     - ``clk``
+     - 0 to 0.450
+     - 0 to 0.400
+   * - ``lst_*``
+     - ``clk``
+     - 0 to 0.500
+     - 0 to 0.400
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 0 to 0.900
+     - 0 to 0.400
+   * - ``rst_n`` (input)
+     - ``clk``
+     - 0 to 0.500
+     - 0 to 0.400
+   * - ``axi_rst_n`` (input)
+     - ``axi_clk``
+     - 0 to 1.000
+     - 0 to 0.400
+   * - ``scan_en``, ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 0 to 0.500
+     - 0 to 0.400
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``axi_clk``
+     - 0 to 0.500
+     - 0 to 0.400
+
+The block's constraints keep the functional budgets in shift mode too, which
+are at least the shift ones. The budgets assume the neighbours abut the block.
+Every data input is driven by a ``BUFx4_ASAP7_75t_L`` port buffer through
+about 10 um of M4 or M5 wire (1.8 fF), and every output drives 2.4 fF, the
+same wire and one ``BUFx4_ASAP7_75t_L`` input. Over all paths in both modes,
+the sign-off of run 5 has a worst setup slack of +40.1 ps at SS and a worst
+hold slack of +9.6 ps at FF.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), and there is no separate test mode pin.
+``scan_en`` high selects the scan input of every flop and opens every clock
+gate. Low, every flop captures its functional data and every clock gate follows
+its own enable. Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` held
+high, and capture is timed as functional mode. ``scan_en`` enters through one
+buffer and fans out over 9 levels to the 9,218 flops and 405 clock gates. With
+the functional budget of 500 ps it meets the 1.0 GHz clock with 68.4 ps of
+setup and 51.4 ps of hold slack at SS (measured on the routed database of run
+5 with the layout flow's parasitics).
+
+The chains are stitched again once the clock tree is built, so that
+neighbours in a chain share a clock leaf. A shift path has only a clock-to-Q
+delay, and skew between two leaves would come straight out of its hold slack.
+Each chain keeps its flops and its ports, and only their order changes.
+
+.. list-table:: Scan chains (measured on the routed database of run 5, commit a36388d)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inversions from ``scan_in`` to ``scan_out``
+     - flops lie at x (um)
+   * - 0
+     - ``axi_clk``
+     - 87
+     - 87 (odd)
+     - 24.678 to 80.838
+   * - 1
+     - ``clk``
+     - 1,304
+     - 1,308 (even)
+     - 1.188 to 21.438
+   * - 2
+     - ``clk``
+     - 1,304
+     - 1,318 (even)
+     - 19.764 to 36.612
+   * - 3
+     - ``clk``
+     - 1,305
+     - 1,313 (odd)
+     - 36.288 to 56.322
+   * - 4
+     - ``clk``
+     - 1,304
+     - 1,310 (even)
+     - 54.756 to 73.602
+   * - 5
+     - ``clk``
+     - 1,305
+     - 1,311 (odd)
+     - 71.874 to 89.748
+   * - 6
+     - ``clk``
+     - 1,304
+     - 1,304 (even)
+     - 89.154 to 117.018
+   * - 7
+     - ``clk``
+     - 1,305
+     - 1,307 (odd)
+     - 115.668 to 154.332
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks,
+so none has a lockup latch, and chain 0 shifts only while ``axi_clk`` runs.
+``SDFH`` has only an inverted output, so a chain with an odd number of flops
+returns its input inverted. The inverters that repair put into some chains
+come in pairs and keep the polarity. A full load
+takes 1,305 shift cycles, 13.05 us at 10 ns. The top connects the 16 scan ports
+and ``scan_en`` to its own test access, driven and loaded as in Port budgets.
+In the RTL ``scan_out`` is driven with 0, and the chains exist only in the
+netlist that layout writes.
+
+Supplies
+--------
+
+The block takes its supplies on M9, in vertical stripes 1.6 um wide and
+103.158 um long at a pitch of 10.8 um, 14 for ``VDD`` (x 5.080 to 145.480 um)
+and 15 for ``VSS`` (x 1.880 to 153.080 um), as measured on the routed database
+of run 5. The top's M9 must meet these stripes. Below them the grid runs on M8
+(horizontal), M7, M6 and M5 to the M1 and M2 rails.
+
+The specification's limit on static IR drop is 2% of the supply on each
+rail. In the sign-off of run 5 the block's own grid takes 0.34% on ``VDD``
+(2.41 mV) and 0.36% on ``VSS`` (2.54 mV, at ``u_warp_x.u_table.u_macro``),
+with ideal supplies on the M9 pins. That leaves 1.66% and 1.64% for the top's
+grid up to the block's pins.
+The drop is an estimate, because the SRAM power in it comes from their
+typical-only Liberty views.
+
+Power
+-----
+
+.. list-table:: Power at TT (run 5, commit a36388d, the project's power check on the final netlist)
+   :header-rows: 1
+
+   * - activity (testbench run)
+     - total (mW)
+     - SRAMs (mW, estimate)
+     - standard cells (mW)
+     - standard cells, share of full load
+     - the specification's limit on that share
+   * - full load (``test=workload``)
+     - 29.847
+     - 18.837
+     - 11.010
+     - 1.000
+     -
+   * - quarter rate (``test=quarter``)
+     - 9.660
+     - 5.756
+     - 3.904
+     - 0.355
+     - 0.40
+   * - idle (``test=idle``)
+     - 2.643
+     - 1.289
+     - 1.354
+     - 0.123
+     - 0.15
+
+The SRAM figures rest on the typical-only SRAM views, which charge their
+clock energy on every edge that reaches the macro, and so do the totals. Each
+SRAM clock is gated in its wrapper, so a macro draws clock power only in the
+cycles of its accesses. At idle the SRAM figure is the leakage of the ten
+macros alone. The standard-cell figures use the activity of the testbench on
+the routed netlist with the layout flow's parasitics.
+
+Monitor keep-out
+----------------
+
+The monitor keep-out is a 12 x 12 um square at 49.283 to 61.283 um by 36.120 to
+48.120 um, centred at 35% of the die width and 40% of its height. It holds a
+placement blockage and routing blockages on M1 to M4, and no cell of the
+block lies in it. The rows, and with them the M1 and M2 rails, stop 0.1 um
+outside it. In run 5 the block routes 23 signal nets over it on M5, 43 on M6
+and 5 on M7, and its power grid crosses it on M5 to M9 (5 straps of each rail
+on M5 and M6, one on M7 and M8, and three M9 stripes). A monitor placed there
+can therefore use M1 to M4 only (measured on the routed database of run 5).
+
+Lists
+-----
+
+The block writes bin lists into L2 through the list port, and the consumer
+walks them after a flush has been answered. Each entry is 64 bits, and a beat
+carries one or two.
+
+.. list-table:: List entry (from the interface)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [29:0]
+     - entry address, ``{chunk pointer[23:0], slot[5:0]}``
+   * - [53:30]
+     - primitive ID, next chunk's pointer, or 0 for an end entry
+   * - [55:54]
+     - kind: 1 primitive, 2 link, 3 end
+   * - [62:56]
+     - 0
+   * - [63]
+     - present
+
+Entry 0 of a beat is in ``lst_data[63:0]`` and is always present, and entry 1
+is in ``lst_data[127:64]``, all zeros when absent. The entry address counts
+entries, and the top maps it to L2 bytes.
+
+A consumer must know these rules:
+
+* Bin ``(eye, row, col)`` has the head chunk
+  ``H = (head_base + eye * 1024 + row * 32 + col) mod 2^24`` and its list
+  starts at slot ``S = (8 * row + col) mod 63`` of that chunk. Slots below
+  ``S`` of a head chunk are never written.
+* A chunk has 64 entries. Slots 0 to 62 hold primitives, and slot 63 holds a
+  link or an end. A link continues at slot 0 of the chunk it names, and an end
+  entry ends the list.
+* End entries are written only by a flush, one for every bin of the grid.
+  Until a flush has been answered, lists have no end. Appends after a flush
+  write over the end entries, and a second flush ends the longer lists.
+* The primitive entries of one bin leave in triangle order, and all other
+  order is free. The link into a new chunk and the first primitive in it can
+  leave in either order or in one beat. Each entry address is written at most
+  once from a clear to the end of the flush after it, so L2 holds the same
+  lists whatever the order of the writes.
+* The head chunks take 2,048 chunks from ``head_base``, and the free-chunk
+  supplier must never offer one of them. The block holds up to four free
+  pointers. A clear or a core reset drops every held pointer, which then
+  belongs to the supplier again, and holds ``fc_ready`` low for at least 130
+  cycles.
+* A flush is answered once its end entries have left the list port. Writes
+  between the port and L2 belong to the top, which must complete them before
+  the consumer reads.
+
+Rates
+-----
+
+The block takes one vertex per cycle from a stream that averages at most 5.9
+list entries a triangle, links included (1.000 in the sustained mix of run 5).
+The list port carries two entries a cycle. A stream in which every triangle
+touches six bins fills it exactly with primitive entries, and each 63
+primitives of a bin add a link, so such a stream is bounded at 63/64 (0.984)
+vertex per cycle. Run 5 measured 0.986 over its finite run. The case is open
+(*Design review*, item R1), and ``vtx_ready`` falls for about one cycle in 64
+on such a stream.
+
+With nothing queued, a triangle's first entry leaves 16 cycles after its third
+vertex is taken, and behind triangles within the specification's limits it
+leaves within 26 cycles (17 at most in run 5). Behind a larger triangle the
+wait grows by about half the hits ahead of it. A one-bin triangle waited 143
+cycles more behind 32 x 8-bin triangles in run 5 (*Design review*, item R4).
+
+Hand-off views
+--------------
+
+The hand-off views are made from the final database of the layout. Every build
+runs the timing ECO stage between route and final, so the views, the netlist
+and the GDS include its repairs (*DUGITE-BIN specification*, section Changes
+after freeze). In run 5 the stage added 64 cells and routed 127 nets again.
+
+``make views`` writes the views into ``build/views/``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``binner.lef``
+     - abstract with the outline, the signal pins, the ``VDD`` and ``VSS``
+       stripes on M9 and obstructions over every layer in use. The
+       obstructions leave the monitor keep-out open on M1 to M4.
+   * - ``binner_slow.lib``, ``binner_typical.lib``, ``binner_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C)
+   * - ``binner_slow.spef``, ``binner_typical.spef``, ``binner_fast.spef``
+     - parasitics of the routed block
+   * - ``binner_func.sdc``, ``binner_shift.sdc``
+     - constraints of the functional and the shift mode, resolved against the
+       layout
+   * - ``binner.v``
+     - netlist without fill, tap and other cells that have no signal pin
+   * - ``binner.gds``
+     - layout
+
+``make views-commit`` copies the abstract and the three timing models into
+``views/`` of the repository, and ``make check-views`` checks the committed
+copies against the routed block.
+
+Each timing model is written in a session of its own corner, because with
+more than one corner loaded every model would take the slow corner's
+clock-to-output. The models are written from the functional constraints
+without their driving cells, which would otherwise be counted into every arc.
+They state the clock insertion delay without derates (see Clocks).
+
+The kit has one set of RC rules, so the SPEF is a single extraction written
+under the name of each corner. The register-file SRAMs and the 64 x 28 SRAMs
+have no layout in the kit, so their cells in the GDS are empty.
+
+``make check-views`` times every port at each corner twice under the same
+boundary conditions, once through the routed block with its parasitics and
+once through the committed model alone. It compares input setup and hold,
+clock to output (early and late) and the clock insertion delay (early and
+late). It also holds the abstract to the layout's outline, keep-out, pins and
+supply stripes.
+
+.. list-table:: Boundary conditions and tolerances of ``make check-views``
+   :header-rows: 1
+
+   * - set
+     - data input transition (ps)
+     - clock transition (ps)
+     - output load (fF)
+     - tolerance (ps)
+     - largest difference in run 5 (ps)
+   * - port
+     - 16
+     - 30
+     - 2.4
+     - 2
+     - 1.7
+   * - table edges
+     - 50
+     - 50
+     - 8.0
+     - 5
+     - 4.2
+
+The port set is what the neighbours' ``BUFx4_ASAP7_75t_L`` and the top's
+``BUFx8_ASAP7_75t_L`` leaf give at the slow corner with the 2.4 fF port load.
+The second set lies between the table points of the models, where their
+linear interpolation departs most from the timer.
