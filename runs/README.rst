@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of run 3, written by the sign-off command's
+``signoff.csv`` holds the figures of run 6, written by the sign-off command's
 record option. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
@@ -61,3 +61,33 @@ fill.
      - 0
      - 6,830
      - ``run04_hold.rst``
+   * - ECO trials
+     - layouts of commit 526095e and of run 3's netlist
+     - the timing ECO stage alone, timing and routing sign-off
+     - +19.5
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 7,171
+     - ``eco_trial.rst``
+   * - 5
+     - commit a36388d, clean clone
+     - GDS, whole sign-off and own checks; FAIL on the bench reaching inside the design
+     - +40.1
+     - 0
+     - +9.6
+     - 14 gcells, one track each
+     - 0
+     - 6,665
+     - ``run05_closure.rst``
+   * - 6
+     - commit 47c3a8d, clean clone
+     - GDS, whole sign-off (PASS) and own checks
+     - +40.1
+     - 0
+     - +9.6
+     - 14 gcells, one track each
+     - 0
+     - 6,665
+     - ``run06_signoff.rst``

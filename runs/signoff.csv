@@ -9,15 +9,15 @@ binner,bench_six_bin_rate,0.986
 binner,bench_tiled_first_write_max,16
 binner,bench_tiled_rate,1
 binner,bench_vertex_rate,1
-binner,cell_area_um2,7016.61
+binner,cell_area_um2,6664.66
 binner,core_area_um2,16068.2
 binner,die_area_um2,16632.1
 binner,excepted_endpoints,0
 binner,exceptions,2
-binner,hold_slack_ns,0.002905
+binner,hold_slack_ns,0.009557
 binner,period_ns,1
-binner,power_mw,54.3288
-binner,setup_slack_ns,0.019566
-binner,synth_cells,34891
-binner,timed_endpoints,39262
-binner,wire_length_um,247440
+binner,power_mw,16.7833
+binner,setup_slack_ns,0.040106
+binner,synth_cells,34710
+binner,timed_endpoints,39340
+binner,wire_length_um,263479
