@@ -685,10 +685,12 @@ Sizes and margins
 Cells
 ~~~~~
 
-The figures below come from synthesis of the RTL at the slow corner,
-with the units kept as hierarchy for the count. The flat synthesis of the block
-gives 34,852 cells, 9,204 flops and 384 clock gates in 5,588 um2, with 10.5% of
-the cells in SLVT.
+The figures below come from synthesis of the RTL at the slow corner. The flat
+synthesis of the closure RTL (run 6) gives 34,710 cells, 9,218 flops and 405
+clock gates in 5,602 um2, with 9.6% of the cells in SLVT. The table by unit
+comes from a synthesis of the RTL of commit 0b4707a with the units kept as
+hierarchy for the count. The closure added the ten SRAM clock gates, the queue's
+``shown_slot`` with its gate and the look-ahead enables of the tail banks.
 
 .. list-table:: Cells by unit (``LANES`` 8)
    :header-rows: 1
@@ -755,10 +757,11 @@ the cells in SLVT.
      - 10
 
 Layout adds 3,360 tap cells and the scan enable tree by placement, and clock
-buffers and timing repair cells (6,204 buffers and 1,158 inverters) with the
-clock tree. The layout of the flat netlist has 41,348 cells after placement and
-46,740 at the end of routing. The plan of about 50,000 placed cells therefore
-stands at about 47,000.
+buffers and timing repair cells with the clock tree. At commit 0b4707a the
+layout had 46,740 cells at the end of routing, 4,805 of them hold buffers. With
+the scan chains regrouped by clock leaf and the HB delay cells in the hold
+repair, run 6 needs 1,151 hold buffers, and sign-off counts 39,358 placed
+cells. The plan of about 50,000 placed cells therefore stands at about 39,000.
 
 ``LANES`` is 8. With 5 lanes the flat synthesis gives 32,901 cells, about 2,000
 fewer, and no allowed value reaches 50,000 cells, so the largest is kept.
@@ -1278,14 +1281,16 @@ buffers.
      - ``clk`` (ps)
      - ``axi_clk`` (ps)
    * - slow
-     - 228.3
-     - 219.5
+     - 233.2
+     - 231.2
    * - fast
-     - 130.8
-     - 125.5
+     - 136.8
+     - 131.5
 
-Three delay buffers brought ``axi_clk`` from 82.2 ps to 8.8 ps before ``clk`` at
-the slow corner.
+These are the flow's estimates after the tree in run 6. Three delay buffers
+brought ``axi_clk`` from 76.9 ps to 2.0 ps before ``clk`` at the slow corner. Sign-off of run 6
+reads the mean arrivals as 220.4 ps for ``clk`` and 225.2 ps for ``axi_clk`` at
+SS, and 128.5 ps and 128.8 ps at FF.
 
 Scan
 ~~~~
