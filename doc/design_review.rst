@@ -177,7 +177,9 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        resets. An offered response stays offered, unchanged, through a core
        reset, and a read returns the value from when it was answered.
      - ``test=resets`` (responses held across a core reset and taken in it or
-       after it); the bench's AXI monitor fails a withdrawal in every run
+       after it); the bench's AXI monitor fails a withdrawal in every run. With
+       the ``axi_slave`` of commit 0b4707a, ``test=resets`` fails with four
+       withdrawals and two responses taken after the reset
    * - C1 outline follows the netlist
      - The floorplan sized the die from the netlist on every run, so an RTL
        change after freeze would also move the die that the top has planned
