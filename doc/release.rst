@@ -2,8 +2,8 @@ DUGITE-BIN release 1.0
 ======================
 
 Release 1.0 of ``binner`` is the hand-off of the block to the GPU top level. It
-is built from commit 47c3a8d, whose RTL is frozen, and its figures come from
-run 6 (``runs/run06_signoff.rst``), a clean checkout of that commit.
+is commit 2c3a53f, whose RTL is frozen since commit 47c3a8d, and its figures
+come from run 7 (``runs/run07_release.rst``), a clean checkout of that commit.
 
 Deliverables
 ------------
@@ -61,10 +61,10 @@ views of them.
 Status
 ------
 
-``make signoff`` on a clean checkout gave SIGNOFF PASS (29 checks passed, 5 not
-applicable), and every own check passed, the check of the hand-off views among
-them. ``signoff run signoff/binner.toml --release`` then gave SIGNOFF PASS (30
-checks passed, the record among them). The figures are in the README and in
+``make signoff`` on a clean checkout gave SIGNOFF PASS (30 checks passed, the
+record among them, 4 not applicable), and every own check passed, the check of
+the hand-off views among them. ``signoff run signoff/binner.toml --release``
+then gave SIGNOFF PASS (30 checks passed). The figures are in the README and in
 *DUGITE-BIN integration notes*.
 
 One case stays open, in ``signoff/pending`` under a key of the project's own:

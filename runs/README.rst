@@ -91,3 +91,13 @@ fill.
      - 0
      - 6,665
      - ``run06_signoff.rst``
+   * - 7
+     - commit 2c3a53f, clean clone
+     - GDS, whole sign-off (PASS), own checks and release bars (PASS)
+     - +40.1
+     - 0
+     - +9.6
+     - 14 gcells, one track each
+     - 0
+     - 6,665
+     - ``run07_release.rst``
