@@ -4,6 +4,10 @@ EQCHECK ?= eqcheck
 OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE
 
+# hold repair options of the timing ECO stage, given to every change after
+# release 1.0, whose own layout was built without them
+ECO_HOLD_HOOK := $(abspath tools/eco_hold.tcl)
+
 SYNTH_THREADS ?= 4
 EQ_THREADS ?= 4
 LANES ?=
