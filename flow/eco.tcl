@@ -88,6 +88,14 @@ foreach net [$block getNets] {
   }
 }
 
+# hold repair options
+# The tools' hook gives the options that keep the hold repair to the ends
+# below the margin.
+set hold_options [list]
+if {[env_var_exists_and_non_empty ECO_HOLD_TCL]} {
+  source $::env(ECO_HOLD_TCL)
+}
+
 # repair
 # The stages' own scripts bar these cells, and load_design does not.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -99,7 +107,7 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$repair_hold} {
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
 }
 
 # legalize new and resized cells only

@@ -141,3 +141,111 @@ extraction and repaired it with far less padding than in the trials::
 
 The whole sign-off of run 6 then read hold at +9.6 ps at FF and passed, with
 every own check.
+
+Padding of ends that meet the margin
+------------------------------------
+
+The trial database was built again from commit bf66af1 (run 3's RTL and
+flow) at 5 threads, up to ``5_3_fillcell.odb``. It has 34,891 synthesized
+cells and 46,913 standard cells, as in run 3. The stage of commit 653695f
+repeated the result of the rebuilt back end above line for line (1 endpoint,
+117 resized, 736 hold buffers, hold +3.90 to +9.89 ps).
+
+The repair's own table shows that the one end below the margin was repaired
+in the first pass, with 7 buffers. The other 729 buffers came in the 17 passes
+after it, while the worst hold slack stayed above 5 ps::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% |   3.904 |   0.000 | u_bin_update.g_bank\[2\].u_hits.g_entry\[2\].stored_prim\[23\]$_DFF_P_/SI
+            1 |       0 |       7 |            0 |    +0.0% |   8.876 |   0.000 | u_tri_queue.entries\[357\]$_DFF_P_/SI
+           18 |     117 |     736 |            0 |    +0.6% |   9.888 |   0.000 | u_tri_setup.origin_low_zero\[2\]$_DFF_P_/SI
+
+Before the repair only 1 end was below 5 ps and 11 below 10 ps at the fast
+corner. By the repair's estimate, about 880 ends that stood between 10 and
+30 ps gained about 11 ps each, most of them scan inputs (549 of the new
+buffers drive an SI pin), and most of the 117 resized cells are hold buffers of
+the clock tree stage.
+
+The layout tool's hold repair pads ends that meet the margin, for coupling and
+variation, up to 0.6% of the cell area, and the trial's repair ended at that
+budget (+0.6% in its table). It reports those ends only when no end is below the margin. On this
+database it named 464 of them with a margin of 0 and 1,040 with 2 ps, so the
+padding is laid on top of the stage's margin, which already allows for the
+difference to sign-off. Release 1.0's database shows the same. Its end at
+-0.40 ps took 2 buffers, and the other 62 went to 62 ends between 10 and 30 ps.
+
+The other suspects were ruled out on the same database. With the HB delay
+cells freed for the repair it took 934 ``HB1xp67`` cells and resized 1,190
+(62 delay cells on release 1.0), so the barred cells are not the cause.
+Without the setup margin the repair gave the same 736 buffers, and setup at the
+slow corner moved by 0.02 ps. Hold at the slow corner was +22.6 ps (+12.9 ps
+on release 1.0), so only the fast corner was repaired.
+
+The stage now sources the hook ``tools/eco_hold.tcl`` when ``ECO_HOLD_TCL``
+names it, and its option keeps the hold repair to the ends below the margin. On the trial
+database the stage resized one cell, the first hold buffer behind
+``scan_in[6]`` (``BUFx2`` to ``BUFx4``)::
+
+    [INFO FLW-0960] before the eco: setup +13.58 ps at slow, hold +3.90 ps at fast, 0 slew, 0 capacitance, 0 fanout violations
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0132] Resized 1 instances.
+    [INFO FLW-0962] 0 cells added, 1 resized, 0 moved back, 2 nets to route again
+    [INFO FLW-0966] eco routing check: no DRC or antenna violation, no open net
+    [INFO FLW-0960] after the eco: setup +13.58 ps at slow, hold +7.12 ps at fast, 0 slew, 0 capacitance, 0 fanout violations
+
+Sign-off (``--only slack``) on the result passed, with the worst hold path from
+``scan_in[1]``, which the stage's extraction read at +6.7 ps before the
+repair::
+
+    PASS  slack        36 of 36 items passed, 295 s
+    figures: period_ns=1 setup_slack_ns=0.019566 hold_slack_ns=0.004607
+
+.. list-table:: Trial database, stage of commit 653695f and fixed stage
+   :header-rows: 1
+
+   * - figure
+     - before
+     - stage of 653695f
+     - fixed stage
+   * - flow setup at slow, hold at fast (ps)
+     - +13.58, +3.90
+     - +13.56, +9.89
+     - +13.58, +7.12
+   * - cells added, resized
+     -
+     - 736, 117
+     - 0, 1
+   * - nets routed again
+     -
+     - 1,703
+     - 2
+   * - standard cells, taps included
+     - 46,913
+     - 47,649
+     - 46,913
+   * - standard-cell area (um2)
+     - 7,114.6
+     - 7,171.7
+     - 7,114.6
+   * - sign-off setup at SS, hold at FF (ps)
+     - +19.6, +2.9
+     - +19.5, +9.7
+     - +19.6, +4.6
+
+The sign-off figures before and with the stage of 653695f are those of the
+rebuilt back end above. On release 1.0's routed database the fixed stage added
+1 hold buffer where the release has 64. Flow hold went from -0.40 to +10.16 ps
+as before, and sign-off (``--only slack``) read setup +40.12 ps and hold
++9.56 ps, against +40.11 and +9.56 ps for the release in run 7. The database is not
+the release's. The DEF has 63 fewer cells and 63 fewer nets, 64 nets are
+routed differently, and the failing end has one ``BUFx2`` where the release
+has a ``BUFx4`` and a ``BUFx2``.
+Without the hook the stage wrote ``5_route.odb`` equal byte for byte to the
+release's. No form of the fix can leave release 1.0 as it is, since 63 of its
+64 buffers are this padding. The release's own layout therefore still runs the
+stage without the hook and is rebuilt exactly, while every change after freeze
+runs it with the hook.
+
+Only the slack check of sign-off ran on the two fixed results. Their routing
+and electrical checks were not run, though the stage's own routing check passed
+on both, and no GDS was made from them.
