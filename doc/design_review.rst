@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements,
 with the kit's LEF and Liberty files for figures. No flow or simulation was run
 for the review. A second reading of the plan added cases S1 to S5. A reading of
-the signed-off block before hand-off (run 3) added S6 and C1 to C6. Each row gives
+the signed-off block before hand-off (run 3) added S6 and C1 to C6, and the
+release review added C7. Each row gives
 the failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -235,3 +236,64 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - low
      - Closed. The same properties are assertions in the modules themselves.
      - sign-off ``design`` (run 6)
+   * - C7 assertions in no automatic run
+     - The RTL assertions (operand isolation, SRAM gate enables, queue
+       overflow, setup alignment and vertex credits) were taken to run only in
+       the four-state bench runs, which are started by hand, because neither
+       sign-off's bench nor ``tb/run.sh verilator`` passes ``--assert``.
+     - low
+     - Closed. Verilator 5.046 builds assertions unless it is given
+       ``--no-assert``, so both builds evaluated them all along. With the
+       isolation bug below, ``signoff run signoff/binner.toml --only bench``
+       failed all 12 runs on ``held_without_test``. ``tb/run.sh verilator`` now
+       passes ``--assert`` so as not to rest on that default, and a failed run
+       prints its first failed assertion. CI runs every bench run with
+       assertions in two states (step ``bench-assertions``) and in four states
+       (step ``bench-four-state``), and three deliberate bugs are sign-off
+       faults.
+     - sign-off ``bench`` and ``faults``; ``tb/run.sh verilator``, ``tb/run.sh
+       simulator``
+
+Assertion faults
+----------------
+
+Each patch in ``tests/faults/`` breaks one group of assertions in a copy of the
+RTL. Sign-off's ``faults`` check applies it and runs ``tb/run.sh verilator
++test=large_small``, which passes on the clean copy and must print the
+assertion that ``signoff/binner.toml`` names. The last column is the same
+patched run with assertions switched off at run time (``+verilator+noassert``),
+which shows what the bench alone sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 40 20
+
+   * - patch
+     - change
+     - first failed assertion of ``tb/run.sh verilator +test=large_small``
+     - bench alone
+   * - ``isolation_dropped``
+     - an idle coverage lane takes its base from the queue head instead of
+       its own values
+     - ``[2031000] %Error: coverage.sv:257: Assertion failed in
+       binner_tb.dut.u_coverage.g_lane[1].g_other_held.held_without_test``
+     - BENCH PASS
+   * - ``gate_enable_dropped``
+     - the tail SRAM's enable flop loses ``issue_pending``
+     - ``[1568000] %Error: sram_1r1w_128x64.sv:38: Assertion failed in
+       binner_tb.dut.u_bin_update.g_bank[0].u_bank.u_sram.access_gated``
+     - BENCH FAIL at cycle 1570, an entry address written twice
+   * - ``queue_overflow``
+     - the vertex intake holds ``QUEUE_DEPTH + 1`` credits
+     - ``[1585000] %Error: tri_queue.sv:171: Assertion failed in
+       binner_tb.dut.u_tri_queue.no_overflow``
+     - BENCH FAIL at cycle 3446, a bin list one member short
+
+``signoff run signoff/binner.toml --only faults -j 3`` passed all three faults
+in 381 s, with each bench build on one job (``BENCH_JOBS=1``). On the clean
+RTL, ``tb/run.sh verilator`` passed all 12 runs with assertions on after a
+build of about 2 minutes on 3 jobs, each run taking under 0.5 s, and
+``tb/run.sh simulator`` passed all 12 four-state runs in 8.5 s.
+``warp_aligned``, ``credits_in_range``, ``credit_on_first_vertex``,
+``held_while_empty`` and ``head_shown`` are evaluated in every run but have no
+fault of their own.

@@ -136,3 +136,19 @@ output_ns = [0.0, 0.400]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.4
+
+# each deliberate bug trips one group of RTL assertions in a short bench run
+[[fault]]
+patch = "tests/faults/isolation_dropped.patch"
+command = "tb/run.sh verilator +test=large_small"
+says = "held_without_test: 'assert' failed"
+
+[[fault]]
+patch = "tests/faults/gate_enable_dropped.patch"
+command = "tb/run.sh verilator +test=large_small"
+says = "access_gated: 'assert' failed"
+
+[[fault]]
+patch = "tests/faults/queue_overflow.patch"
+command = "tb/run.sh verilator +test=large_small"
+says = "no_overflow: 'assert' failed"

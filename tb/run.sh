@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh [verilator|simulator] [PLUSARGS ...], every run of the bench when no plusargs are given
+# usage: [BENCH_JOBS=N] tb/run.sh [verilator|simulator] [PLUSARGS ...], every run of the bench when no plusargs are given
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +39,7 @@ cat tb/bench.f >> "$work/files.f"
 
 case $engine in
   verilator)
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${BENCH_JOBS:-4}" \
       --top-module binner_tb -f "$work/files.f" --Mdir "$work/obj" -o binner_tb > "$work/build.log" 2>&1 \
       || { tail -30 "$work/build.log"; exit 1; }
     ;;
@@ -84,6 +84,12 @@ for plusargs in "${runs[@]}"; do
     note="exit $status $note"
   fi
   printf '%-22s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$note"
+
+  # a failed run shows its first failed assertion, else its first error
+  if [ "$verdict" = FAIL ]; then
+    first=$(grep -m1 -i 'assertion failed' "$log" || grep -m1 -iE 'error|BENCH FAIL' "$log" || true)
+    echo "  ${first:-no error line in $log}"
+  fi
 done
 echo "bench: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
