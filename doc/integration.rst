@@ -388,6 +388,20 @@ cycles of its accesses. At idle the SRAM figure is the leakage of the ten
 macros alone. The standard-cell figures use the activity of the testbench on
 the routed netlist with the layout flow's parasitics.
 
+Each vertex run is measured from the first vertex accepted to the last, which
+for full load is 4,934.5 to 7,333.5 ns of the run, with a vertex taken in every
+cycle. The top should budget with the full-load row, because the block draws
+that power for as long as primitive assembly sends one vertex per cycle. Run 7,
+the clean-checkout sign-off of release 1.0 (commit 2c3a53f), gave the same
+figures as run 5.
+
+The sign-off command reports 16.783 mW (SRAMs 12.460 mW, standard cells
+4.324 mW) for the same ``test=workload`` run of run 7. It sets no window and
+averages over the whole run (0 to 8,764.5 ns), in which reset, configuration
+loading and the drain after the last vertex draw less than binning does. That
+figure is therefore not a budget. Over the same whole run the project's power
+check gives 16.830 mW.
+
 Monitor keep-out
 ----------------
 

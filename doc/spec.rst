@@ -973,11 +973,48 @@ Clock gating
 ~~~~~~~~~~~~
 
 Pipeline registers are gated by the valid bit of the stage before them, taken
-from a flop, and configuration and queue entries by their write enables. Each
-hit queue's pointers are gated by their own load condition (push, issue, commit
-or discard). That enable is combinational, unlike the others, and it is timed
-like the entry gates that take push. At idle only the tree to the gates, the
-valid bits and the command logic toggle.
+from a flop, and configuration and queue entries by their write enables. At
+idle only the tree to the gates, the valid bits and the command logic toggle.
+
+The pointers of each hit queue (``bin_hit_fifo``) are an exception. They are
+clocked through ``u_pointer_gate`` only in a cycle that loads them, and its
+enable is the load condition itself, unregistered (``!rst_n``, ``discard``,
+``push``, ``issue`` or ``commit``), because a flop would deliver that condition
+a cycle after the pointers must move. The entry gates of the same queues take
+``push`` and their bit of ``write_select`` in the same way.
+
+A combinational enable is safe at these gates because the latch of the
+integrated gate is open while ``clk`` is low and closes at the rising edge.
+Only the value that has settled by that edge reaches the gated clock, and a
+glitch before it does not. Every term of the enable comes from flops and SRAM
+read data launched by ``clk`` at the previous rising edge, with no port in its
+fan-in, so the path is single-cycle and is bounded by the cell's own setup and
+hold checks at ``ENA``. Sign-off times these checks in the functional mode at
+SS, TT and FF, as it does every register input.
+
+.. list-table:: Worst enable slack of the hit-queue gates (run 7, routed layout of release 1.0)
+   :header-rows: 1
+
+   * - gates
+     - enable
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``u_bin_update.g_bank[0..7].u_hits.u_pointer_gate``
+     - ``!rst_n || discard || push || issue || commit``
+     - +83.7
+     - +126.4
+   * - ``u_bin_update.g_bank[0..7].u_hits.g_entry[0..3].u_gate``
+     - ``push && write_select[index]``
+     - +215.1
+     - +95.2
+
+Run 7 is the clean-checkout sign-off of release 1.0 (commit 2c3a53f), and the
+figures are those of the sign-off command with its own parasitics. Both
+worst pointer paths end at bank 4. The setup path starts at the read data of
+the tail SRAM of bank 7 and the hold path at ``read_valid`` of bank 4. The
+layout tool's static timing of the same layout with the same parasitics gives
++77.2 ps and +126.2 ps, because it computes a 6 ps longer delay through one
+``OA332x1_ASAP7_75t_SL`` on the setup path.
 
 SRAM clock gating
 ^^^^^^^^^^^^^^^^^
@@ -1029,8 +1066,8 @@ read data, so the read-modify-write path through the SRAM is unchanged. A
 reset clears the enable flop, and no access can follow a reset cycle either.
 An assertion in each wrapper states, at every rising edge of ``clk``, that a
 macro that is enabled (``ce_in``, ``ren_in`` or ``wen_in`` high) has its gate
-enable high. It is evaluated in the four-state simulator's runs of the
-testbench, where a tail-bank enable without ``clearing`` was seen to fail it.
+enable high. It is evaluated in every run of the testbench, in two states and
+in four, where a tail-bank enable without ``clearing`` was seen to fail it.
 
 With the gates closed the macros draw leakage alone, 0.129 mW each. The
 figures below come from the project's power check, which simulates the final
@@ -1079,6 +1116,41 @@ quarter rate and from 81% to 62% at full load. Standard-cell power is
 11.574, 4.228 and 1.529 mW in run 3 against 11.462, 4.087 and 1.376 mW in the
 trial, which puts the ratios to full load at 0.357 for quarter rate and 0.120
 for idle (limits 0.40 and 0.15).
+
+Each vertex run is measured from the first vertex accepted to the last, found
+at the rising edges of ``clk`` in the dump, and the idle run between the times
+that the testbench prints as ``idle_start_ns`` and ``idle_end_ns``. The
+sign-off command reports a lower figure for ``test=workload``, because the
+``[power]`` table of the sign-off configuration sets no window. It therefore
+averages over the whole run, reset, configuration loading and the drain after
+the last vertex included.
+Both figures are at TT on the gate-level simulation of the routed netlist.
+
+.. list-table:: Power of ``test=workload`` at TT by window (run 7, estimates)
+   :header-rows: 1
+
+   * - figure
+     - window (ns)
+     - total (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+   * - project's power check, full load
+     - 4,934.5 to 7,333.5
+     - 29.847
+     - 18.837
+     - 11.010
+   * - sign-off command, whole run
+     - 0 to 8,764.5
+     - 16.783
+     - 12.460
+     - 4.324
+
+The project's power check over the whole run gives 16.830 mW, so the window
+accounts for all but 0.05 mW of the difference. The full-load figure is the one
+to budget with, because the block takes a vertex in every cycle for as long as
+primitive assembly sends them. The whole-run figure averages that window with
+6,365.5 ns of reset, configuration loading and drain, which draw less, and it
+depends on how long the testbench spends in them.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~
@@ -1147,9 +1219,9 @@ The isolation cannot be seen at the ports. Assertions beside the logic in
 ``tri_queue`` and ``coverage`` state, in every cycle out of reset, that the
 queue output is unchanged while the queue is empty, that ``shown_slot`` equals
 ``read_slot`` while it is not, and that every lane without a test has ``base``
-equal to its value and a zero ``increment``. They are evaluated in the
-four-state simulator's runs of the testbench, where a lane adder left
-unisolated was seen to fail them.
+equal to its value and a zero ``increment``. They are evaluated in every run of
+the testbench, in two states and in four, where a lane adder left unisolated
+was seen to fail them.
 
 .. list-table:: Standard-cell power at TT and setup slack at SS
    :header-rows: 1
