@@ -1,0 +1,1 @@
+3e5d15275c1289d0383e9cfe90ac50d55c75ec466bf6f9e5ccdcc1cfda16996d
