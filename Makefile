@@ -104,10 +104,13 @@ run-gds:
 # checks
 CHECK_DEF ?= $(RESULTS)/3_place.def
 
-check-floorplan: $(STAMPS)/place
+CHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+CHECK_AFTER ?= $(STAMPS)/place
+
+check-floorplan: $(CHECK_AFTER)
 	rm -f $(OBJECTS)/vars.*
 	$(ORFS) vars
-	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_NETLIST=$(abspath $(RESULTS)/1_2_yosys.v) \
+	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_NETLIST=$(abspath $(CHECK_NETLIST)) \
 		FLOW_VARS=$(abspath $(OBJECTS)/vars.tcl) \
 		$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
 
@@ -141,10 +144,14 @@ all: gds
 
 SIGNOFF_FLAGS ?=
 
-signoff: all views
+# release 1.0 and the change after it, each with the project's own checks
+signoff: all views eco-views
 	status=0; \
 	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/binner_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco.mk

@@ -1,4 +1,6 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
+BENCH_DIR ?= tb
+CHECKS_DESIGN ?= design.json
 CHECKS_RESULTS ?= build/flow/results
 CHECK_TIMEOUT ?= 1800
 GATE_SIM ?= tools/verilate.sh
@@ -55,7 +57,7 @@ check-scan: $(CELL_MODELS)
 # four-state reset of the RTL and the synthesized netlist
 XPROP_DIR := $(CHECKS_DIR)/xprop
 XPROP_NETLIST ?= build/synth/binner.v
-XPROP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 
 check-xprop: $(CELL_MODELS)
 	mkdir -p $(XPROP_DIR)
@@ -79,7 +81,7 @@ POWER_RUNS := workload quarter idle
 POWER_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 POWER_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 POWER_SDC ?= constraints/func.sdc
-POWER_BENCH := tb/binner_tb.sv $(wildcard tb/*.svh) scripts/power_dump.sv
+POWER_BENCH := $(BENCH_DIR)/binner_tb.sv $(wildcard $(BENCH_DIR)/*.svh) scripts/power_dump.sv
 
 $(POWER_DIR)/final.v: $(POWER_NETLIST) $(POWER_SPEF)
 	mkdir -p $(@D)
@@ -88,8 +90,8 @@ $(POWER_DIR)/final.v: $(POWER_NETLIST) $(POWER_SPEF)
 
 $(POWER_DIR)/obj/power_dump: $(POWER_DIR)/final.v $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)
 	rm -rf $(POWER_DIR)/obj
-	$(GATE_SIM) $(POWER_DIR)/obj power_dump --trace --trace-underscore --trace-depth 3 -Itb \
-	  $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DIR)/final.v tb/binner_tb.sv scripts/power_dump.sv \
+	$(GATE_SIM) $(POWER_DIR)/obj power_dump --trace --trace-underscore --trace-depth 3 -I$(BENCH_DIR) \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DIR)/final.v $(BENCH_DIR)/binner_tb.sv scripts/power_dump.sv \
 	  > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
 
 # the activity counts only if the bench passes on the netlist

@@ -74,6 +74,7 @@ views-commit: $(VIEWS_HANDED)
 # parasitics and through the committed model alone, under the same boundary
 # conditions, and the abstract is held to the layout's outline, keep-out and pins.
 VIEWS_CHECK_FROM ?= views
+VIEWS_CHECK_LEF ?= $(VIEWS_CHECK_FROM)/binner.lef
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 VIEWS_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VIEWS_VARS) CHECK_DIR=$(VIEWS_CHECK_DIR) \
 	CHECK_ODB=$(VIEWS_ODB) CHECK_SDC=$(VIEWS_DIR)/binner_func.sdc \
@@ -93,6 +94,6 @@ check-views: $(VIEWS_VARS) $(VIEWS_DIR)/binner_func.sdc $(foreach corner,$(VIEWS
 	    $(VIEWS_CHECK_RUN) scripts/check_views_sta.tcl > $(VIEWS_CHECK_DIR)/$$corner.model.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK_DIR)/$$corner.model.log; status=1; }; \
 	done; \
-	python3 scripts/check_views.py $(VIEWS_CHECK_FROM)/binner.lef $(VIEWS_CHECK_FROM)/binner_%.lib \
+	python3 scripts/check_views.py $(VIEWS_CHECK_LEF) $(VIEWS_CHECK_FROM)/binner_%.lib \
 	  $(VIEWS_CHECK_DIR) $(VIEWS_CORNERS) || status=1; \
 	exit $$status
