@@ -189,7 +189,7 @@ with both bits, when the flush that follows it is complete.
    * - access
      - handling
      - response
-   * - read of a register (0x000 to 0x010, 0x020 to 0x030)
+   * - read of a register (0x000 to 0x010, 0x020 to 0x034; 0x034 added in release 1.1)
      - at once
      - ``OKAY``
    * - write of status or a counter
@@ -204,7 +204,7 @@ with both bits, when the flush that follows it is complete.
    * - write of a table word without all four strobes
      - at once, ignored
      - ``SLVERR``
-   * - any access at 0x014 to 0x01C or 0x034 to 0x03C, or outside 0x000 to 0x03C, 0x400 to 0x5FC and 0x800 to 0x9FC
+   * - any access at 0x014 to 0x01C or 0x038 to 0x03C, or outside 0x000 to 0x03C, 0x400 to 0x5FC and 0x800 to 0x9FC (0x034 answered ``SLVERR`` up to release 1.0)
      - at once
      - ``SLVERR``, read data 0
    * - other writes of control, grid and head base, with or without strobes
@@ -298,6 +298,11 @@ Registers
      - R
      - 0
      - core cycles with ``vtx_valid`` high and ``vtx_ready`` low
+   * - 0x034
+     - chunk waits (added in release 1.1)
+     - R
+     - 0
+     - core cycles in which a chunk crossing waits for a free chunk, the condition of status bit 4
    * - 0x400 to 0x5FC
      - breakpoints
      - RW

@@ -1407,12 +1407,15 @@ Changes after freeze
 The RTL of ``binner`` was first frozen at commit 0b4707a. The closure after it
 changed the RTL for the reasons given with each change (review item S6, the SRAM
 clock gates and the operand isolation), and the RTL is frozen again at the
-commit named in the README. The frozen database is the
+commit named in the README as release 1.0. The frozen database is the
 layout that ``make`` builds from that RTL with the constraints and flow
 scripts that are frozen with it, the timing ECO stage below included. These
-files are never edited afterwards, so that ``make`` at any later commit
-rebuilds the same database. A change after freeze is a script that edits the
-frozen database, with a sign-off configuration and make targets of its own.
+files are afterwards edited only where the frozen database stays as it is, so
+that ``make`` at any later commit rebuilds the same database, and a change
+after freeze checks the digest of its DEF before it starts. The timing ECO
+stage took a hook for its hold repair in release 1.1, which the frozen layout
+does not use. A change after freeze is a set of patches and stages that edit
+the frozen database, with a sign-off configuration of its own.
 
 Timing ECO stage
 ~~~~~~~~~~~~~~~~
@@ -1489,31 +1492,163 @@ violation, antenna violation or open net.
 Functional change
 ~~~~~~~~~~~~~~~~~
 
-A change of function or of the tests after freeze is kept apart from the frozen
-files. It consists of the following parts, each named after the change (here
-``NAME``):
+A change of function after freeze is kept apart from the frozen files, so that
+``make`` still builds the frozen database exactly. Each change has a name
+(here ``NAME``) and these parts:
 
-- a patch ``eco/NAME.patch`` of the RTL, the testbench or the tests. The make
-  targets of the change apply it to a copy of the tree under
-  ``build/eco/NAME``, never to ``rtl/``, ``tb/`` or ``tests/`` themselves;
-- a script ``flow/eco_NAME.tcl`` that edits the frozen database. It copies the
-  changed registers' fan-in cones from the netlist synthesized from the
-  patched copy, and then places, routes and fills as the timing ECO stage does;
+- patches ``eco/NAME/*.patch`` of the RTL, the model, the testbench and the
+  tests. ``make eco-src`` applies them to a copy of ``rtl/``, ``model/``,
+  ``tb/``, ``tests/`` and ``design.json`` under ``build/eco/NAME/src``, never
+  to the frozen files, and ``make eco-synth`` synthesizes the copy;
+- ``eco/NAME/registers.txt``, the registers and clock gates whose next state
+  the change alters or adds, and ``eco/NAME/start.sha256``, the digest of the
+  frozen database's DEF, which the first stage checks before it starts;
+- the stages of ``make eco-layout ECO=NAME`` (table below) on a copy of the
+  frozen database under ``build/eco/NAME/flow``;
 - a sign-off configuration ``signoff/binner_NAME.toml`` that includes the same
-  locked limits as ``signoff/binner.toml`` and adds a ``[frozen]`` table. Its
-  ``design`` and ``files.synth`` name the patched copy and its netlist, so that
-  the logic checks compare the layout with the changed function;
-- make targets ``eco-NAME``, which builds the changed database, and
-  ``signoff-NAME``, which runs the sign-off command on it with that
-  configuration.
+  locked limits as ``signoff/binner.toml``. Its ``design`` and ``files.synth``
+  name the patched copy and its netlist, so that the logic checks compare the
+  layout with the changed function. Its ``[frozen]`` table names the frozen
+  DEF as ``start``, and its goals bound the frozen figures as derived below.
+  ``make eco-frozen-commit`` writes the cells that the patch removes into
+  ``signoff/binner_NAME.swept.toml``, which it includes as ``except``;
+- views under ``views/NAME`` (``make eco-views``, ``make eco-views-commit``).
 
-The ``[frozen]`` table names the DEF of the frozen database as ``start`` and keeps at
-least ``pins``, ``pin_order`` and ``outline``. A change that must not move
-cells also keeps ``placement``, and a metal-only change keeps
-``base_layers``. Every entry under ``except`` (a removed cell, an added flop on
-the clock tree) has a reason. The limits of the specification are unchanged by
-a change, and a configuration may only tighten them.
+.. list-table:: Stages of a functional change
+   :header-rows: 1
 
-A change is recorded in ``runs/`` like any run, with the figures that the
-``frozen`` check gives (cells added, removed, resized and moved, nets routed
-again) beside slack and the routing figures.
+   * - stage
+     - script
+     - result
+   * - start
+     - (make)
+     - the frozen ``6_final.odb`` as ``5_0_start.odb``, after its DEF digest
+       is checked
+   * - cones
+     - ``scripts/eco_cones.py``
+     - the fan-in cones of the listed registers in the patched netlist, back to
+       other registers, clock gates, macros and ports
+   * - patch
+     - ``flow/eco_patch.tcl``
+     - ``5_1_patch.odb``, globally routed
+   * - route
+     - ``flow/eco_route.tcl``
+     - ``5_3_fillcell.odb``, routed in detail and checked
+   * - timing
+     - ``flow/eco.tcl``
+     - ``5_route.odb``, the timing ECO stage as in every build
+   * - final, gds
+     - the flow's own
+     - ``6_final.def``, ``6_final.v``, ``6_final.gds``
+
+The patch stage works on the frozen database as follows:
+
+#. The fillers are taken out. A listed register that the database holds keeps
+   its place, clock and scan pins and loses its data inputs. A new register is
+   made as the scan flop of its synthesized flop.
+#. The cone cells are made under new names (``eco_NAME_`` and the synthesized
+   name). Gate and net names differ between the two netlists, so a cone input
+   is joined to the database net that the same register, gate, macro or port
+   drives. A port's net is taken at the nearest register or gate that the port
+   feeds in the patched netlist, behind the buffers that layout gave it.
+#. A new clock gate hangs on the clock net of the nearest gate of the frozen
+   database on the same clock. The tree builder balanced that gate against the
+   plain flops, so the new flops are clocked like its flops. If that gate
+   drives its flops through a buffer, the new gate gets one of the same kind.
+#. The new flops join the scan chain of that gate's flops, as one run after
+   the nearest of them and ahead of the scan input that followed it, so chains
+   keep their ends.
+#. Every cell of the old cones that now drives nothing is swept, with the nets
+   left without pins.
+#. The new cells start at the mean place of the cells they connect to and are
+   legalized with every cell of the frozen database locked.
+#. Timing is repaired with every frozen cell and every net whose pins did not
+   change held, so only the touched paths can change, with the margins and
+   hold options of the timing ECO stage.
+#. The fillers are put back wherever no new cell stands, the gaps are filled,
+   and the touched nets are routed globally.
+
+The timing ECO stage that follows is the one of every build, with the hook
+that keeps its hold repair to the ends below the margin (section Timing ECO
+stage and the tools' notes). Release 1.0's own layout runs that stage without
+the hook, because it was built so, and ``make`` rebuilds it exactly.
+
+Chunk-wait counter (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the read-only register chunk waits at 0x034 (*DUGITE-BIN
+interface*, section Registers), because driver bring-up needs the time that a
+slow free-chunk supplier costs. It counts the cycles in which status bit 4 is
+set, in a sixth ``event_counter`` of ``csr`` that takes ``chunk_wait_q`` as its
+event, and it is cleared like the other counters. An access at 0x034, which
+release 1.0 answered with ``SLVERR``, now reads the counter, and a write is
+answered at once and ignored. Nothing else changes. The change is named
+``chunk_wait``.
+
+The change may add, remove and resize cells inside the die and route nets
+again. It must keep the pins, their order, the outline, the place of every cell
+of release 1.0, the scan ports and full scan. The ``[frozen]`` table keeps
+``pins``, ``pin_order``, ``outline`` and ``placement``, and the project's scan
+check shifts through every chain of the changed layout.
+
+Its size follows from the synthesis of the patched copy (34,710 cells in
+release 1.0, 35,587 patched, of which 9,250 flops and 406 clock gates). The
+patch changes the next state of 66 registers and gates (table below), whose
+fan-in cones in the patched netlist hold 473 cells, back to 319 nets that the
+frozen database already has. In the frozen database the cones of the 33
+registers that stay are replaced, and the cells of the old cones that feed
+nothing else are swept: 221 cells, timing and hold buffers included.
+
+.. list-table:: Registers and gates of the change
+   :header-rows: 1
+
+   * - registers
+     - count
+     - change
+   * - ``u_csr.u_chunk_waits.count[31:0]``
+     - 32
+     - new counter
+   * - ``u_csr.u_chunk_waits.u_gate.u_icg``
+     - 1
+     - its clock gate, new
+   * - ``u_csr.access_rdata[31:0]``
+     - 32
+     - read data, which now selects the counter at 0x034
+   * - ``u_csr.access_error``
+     - 1
+     - the error flag, since 0x034 is no longer refused
+
+.. list-table:: Size of the change, derived and as built (``make eco-layout``, frozen figures of sign-off)
+   :header-rows: 1
+
+   * - figure
+     - derived
+     - bound in the configuration
+     - as built
+   * - cells added
+     - 473 cone cells, 32 flops, 1 clock gate, 1 clock buffer, and repair
+       buffers up to 2% of the cone (10)
+     - 517
+     - 507
+   * - cells removed
+     - the old cones' 221 cells
+     - 221
+     - 221
+   * - cells moved
+     - none
+     - 0
+     - 0
+   * - nets routed again
+     - 908 nets whose pins change, and the neighbours that the router moves
+       beside them, taken as up to half as many again
+     - 1,400
+     - 1,145
+
+The new clock gate hangs beside ``u_csr.u_config_gate`` on
+``clknet_leaf_14_clk``, with a ``BUFx8_ASAP7_75t_L`` behind it. By the patch
+stage's own timing after its repair, the new flops are clocked at 755.5 to
+756.8 ps at the slow corner against 752.2 to 753.5 ps for the flops of
+``u_config_gate``, and the repair needed no buffer. The 32 flops join the
+``clk`` chain that holds ``u_csr.head_base``, between ``head_base[2]`` and
+``head_base[0]``, so that chain grows by 32 flops.
+
