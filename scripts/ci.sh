@@ -23,6 +23,8 @@ step() {
 step model python3 model/test_model.py
 step bench-assertions tb/run.sh verilator
 step bench-four-state tb/run.sh simulator
+step eco-model make eco-model
+step eco-bench make eco-bench
 step signoff-function signoff run signoff/binner.toml --only lock,design,bench,mutants,coverage -j 4
 step place make place
 step equivalence make equivalence EQ_NETLIST=$placed.v

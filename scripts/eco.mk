@@ -21,6 +21,17 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
+# model and bench of the copy
+# The bench runs from the project's root with the copy's design file, which
+# names the copy's RTL, bench and cases.
+.PHONY: eco-model eco-bench
+
+eco-model: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/test_model.py
+
+eco-bench: $(ECO_SRC)/design.json
+	DESIGN=$< BENCH_WORK=$(ECO_DIR)/tb/verilator tb/run.sh verilator
+
 # synthesis of the patched RTL
 # The netlist's own rule lives in the synthesis include, so this one runs it
 # for the copy's files and leaves a stamp.

@@ -24,6 +24,9 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path, copy) for path in bench[key]]
     design["model"] = moved(design["model"], copy)
+
+    # the bench runs from the project's root, so it is told where the copy's cases are
+    bench["defines"] = [f'CASE_FOLDER="{moved("tests/cases", copy)}"']
     json.dump(design, sys.stdout, indent=2)
     print()
 

@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
-# usage: [BENCH_JOBS=N] tb/run.sh [verilator|simulator] [PLUSARGS ...], every run of the bench when no plusargs are given
+# usage: [BENCH_JOBS=N] [DESIGN=FILE] [BENCH_WORK=DIR] tb/run.sh [verilator|simulator] [PLUSARGS ...], every run of the bench when no plusargs are given
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 engine=${1:-verilator}
 shift || true
-work=build/tb/$engine
+design=${DESIGN:-design.json}
+work=${BENCH_WORK:-build/tb/$engine}
 mkdir -p "$work/logs"
 
 runs=("$@")
-if [ ${#runs[@]} -eq 0 ] && [ -f design.json ]; then
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -eq 0 ] && [ -f "$design" ]; then
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(
@@ -29,13 +30,19 @@ if [ ${#runs[@]} -eq 0 ]; then
   )
 fi
 
-# RTL from design.json once it exists, else every file in rtl/ with the package first
-if [ -f design.json ]; then
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/files.f"
+# RTL and bench from the design file once it exists, else every file in rtl/
+# with the package first and the bench of tb/bench.f
+if [ -f "$design" ]; then
+  python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+lines = design["files"] + ["+incdir+" + folder for folder in bench["inc"]]
+lines += ["+define+" + define.replace("\"", "\\\"") for define in bench.get("defines", [])]
+print("\n".join(lines + bench["files"]))' "$design" > "$work/files.f"
 else
-  { echo rtl/binner_pkg.sv; ls rtl/*.sv | grep -v '^rtl/binner_pkg.sv$'; } > "$work/files.f"
+  { echo rtl/binner_pkg.sv; ls rtl/*.sv | grep -v '^rtl/binner_pkg.sv$'; cat tb/bench.f; } > "$work/files.f"
 fi
-cat tb/bench.f >> "$work/files.f"
 
 case $engine in
   verilator)
