@@ -23,6 +23,11 @@ proc draw {picture_file} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
   gui::fit
   save_image -width 2400 $picture_file
 }

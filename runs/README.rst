@@ -101,3 +101,13 @@ fill.
      - 0
      - 6,665
      - ``run07_release.rst``
+   * - 8
+     - commit 2ae9ae8, working build; the chunk-wait change on release 1.0
+     - change to GDS, sign-off of frozen, equivalence, goals, timing and layout, own checks
+     - +37.2
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 6,696
+     - ``run08_chunk_wait.rst``
