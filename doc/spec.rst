@@ -1016,6 +1016,43 @@ layout tool's static timing of the same layout with the same parasitics gives
 +77.2 ps and +126.2 ps, because it computes a 6 ps longer delay through one
 ``OA332x1_ASAP7_75t_SL`` on the setup path.
 
+Every gate's enable, as built
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rule above describes the plan; the routed netlist of release 1.0 has 405
+integrated clock gates, and the table below gives the enable of each, traced
+in the final netlist, with sign-off's slack at its ``ENA`` pin in run 9 (a
+clean-checkout sign-off of the same layout). ``make gate-enables`` writes the
+table; a gate of the netlist without a slack at ``ENA`` in sign-off's tables
+stops it.
+
+- **One flop** (45 gates): ``ENA`` is a flop's output through an inverter,
+  since the scan flops have only an inverted output. These are the valid bits
+  of the warp and setup pipelines and the SRAM gates.
+- **Logic of flops** (338 gates): the write enables of queue entries,
+  breakpoint bytes, configuration and counters, and stage conditions such as
+  the coverage stage's ``!busy && tri_valid``. The hit-queue entry gates above
+  are among them.
+- **Logic with SRAM data** (20 gates): the hit-queue pointer gates above, and
+  the twelve list-buffer gates of ``list_queue``, whose write enables follow
+  the entry counts of the cycle, which the tail SRAMs' read data decide.
+- **Logic with a port** (2 gates): ``u_vtx_in.u_capture_gate`` takes
+  ``vtx_valid`` and ``u_bin_update.u_list.u_output_gate`` takes ``lst_ready``.
+  Their enable paths start at the input delays of the port budgets (vertex
+  400 ps, list 500 ps, *DUGITE-BIN interface*) and are timed as any other
+  input path.
+
+The argument for the hit-queue gates holds for each of them: the latch of the
+gate passes only the value that has settled by the rising edge, and sign-off
+times every enable as a single-cycle path at ``ENA`` in both functional
+corners. The worst enable slack is +83.7 ps setup at SS (the hit-queue pointer
+gates) and +70.8 ps hold at FF (``u_warp_x.u_out_gate``). The gates of the
+chunk-wait change (release 1.1) are not in the table; its one new gate takes
+the counter's increment or clear, logic of flops, as the other counters' gates
+do.
+
+.. include:: gate_enables.rst
+
 SRAM clock gating
 ^^^^^^^^^^^^^^^^^
 

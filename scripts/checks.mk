@@ -116,3 +116,20 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.window scripts/power.tcl $(POWER_SDC)
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	python3 scripts/power_ratios.py $(POWER_DIR)
+
+# enables of the clock gates, the table of the specification's section Clock
+# gating: fan-in of each ENA in the final netlist, with sign-off's slack there
+# (give GATES_RUN, the run that the sign-off folder comes from)
+GATES_DIR := $(CHECKS_DIR)/gates
+GATES_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+GATES_SIGNOFF ?= build/signoff/binner
+GATES_TABLE ?= doc/gate_enables.rst
+
+.PHONY: gate-enables
+gate-enables:
+	@test -n "$(GATES_RUN)" || { echo "give GATES_RUN, the run of $(GATES_SIGNOFF)"; exit 1; }
+	mkdir -p $(GATES_DIR)
+	GATES_NETLIST=$(GATES_NETLIST) GATES_SDC=constraints/func.sdc GATES_OUT=$(GATES_DIR)/fanin.tsv \
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 scripts/gate_enables.tcl \
+	  > $(GATES_DIR)/fanin.log 2>&1 || { tail -20 $(GATES_DIR)/fanin.log; exit 1; }
+	python3 scripts/gate_enables.py $(GATES_DIR)/fanin.tsv $(GATES_SIGNOFF) "$(GATES_RUN)" $(GATES_TABLE)
