@@ -29,6 +29,51 @@ proc draw {picture_file} {
     }
   }
   gui::fit
-  save_image -width 2400 $picture_file
+  set area [zoom_area]
+  # a close view shows cells, not wires
+  if {$area ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+  }
+  if {$area eq ""} {
+    save_image -width 2400 $picture_file
+  } else {
+    save_image -area $area -width 2400 $picture_file
+  }
+}
+
+# with PICTURE_ZOOM (a margin in um), the picture covers only the highlighted
+# instances and that margin around them
+proc zoom_area {} {
+  if {![info exists ::env(PICTURE_ZOOM)] || $::env(PICTURE_ZOOM) eq ""} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set box {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      if {[string match $pattern $name]} {
+        set bbox [$inst getBBox]
+        set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {$box eq ""} {
+          set box $corners
+        } else {
+          set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] \
+                        [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                        [expr {max([lindex $box 2], [lindex $corners 2])}] \
+                        [expr {max([lindex $box 3], [lindex $corners 3])}]]
+        }
+        break
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "PICTURE_ZOOM: no instance matches PICTURE_HIGHLIGHT"
+  }
+  set margin $::env(PICTURE_ZOOM)
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 / double($unit) - $margin}] [expr {$y0 / double($unit) - $margin}] \
+               [expr {$x1 / double($unit) + $margin}] [expr {$y1 / double($unit) + $margin}]]
 }
 gui::show [list draw $picture_file] false

@@ -131,7 +131,7 @@ ECO_VIEWS_COMMITTED := views/$(ECO)
 ECO_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS) \
 	VIEWS_CHECK_FROM=$(ECO_VIEWS_COMMITTED) VIEWS_CHECK_LEF=views/binner.lef
 
-.PHONY: eco-views eco-views-commit eco-abstract eco-own-checks
+.PHONY: eco-views eco-views-commit eco-abstract eco-own-checks eco-picture
 
 eco-views: $(ECO_STAMPS)/gds
 	$(ECO_VIEWS_MAKE) views
@@ -155,3 +155,24 @@ eco-own-checks: $(ECO_STAMPS)/gds
 	  CHECKS_DIR=$(ECO_DIR)/checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DESIGN=$(ECO_SRC)/design.json \
 	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(ECO_SYNTH) \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_NETLIST=$(ECO_SYNTH) CHECK_AFTER=$(ECO_STAMPS)/gds
+
+# pictures of the changed layout, its new cells highlighted: the whole block,
+# and the new cells with 12 um around them, without wires; the 640-pixel
+# copies are those of doc/images
+ECO_PICTURES := $(ECO_DIR)/pictures
+ECO_HIGHLIGHT := $(ECO_PREFIX)* u_csr.u_chunk_waits*
+
+eco-picture: $(ECO_STAMPS)/gds
+	$(ECO_VIEWS_MAKE) $(ECO_VIEWS)/vars.tcl
+	mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
+		PICTURE_FILE=$(abspath $(ECO_PICTURES)/6_final.png) PICTURE_HIGHLIGHT="$(ECO_HIGHLIGHT)" \
+		FLOW_VARS=$(abspath $(ECO_VIEWS)/vars.tcl) \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
+		PICTURE_FILE=$(abspath $(ECO_PICTURES)/6_final_zoom.png) PICTURE_HIGHLIGHT="$(ECO_HIGHLIGHT)" \
+		PICTURE_ZOOM=12 FLOW_VARS=$(abspath $(ECO_VIEWS)/vars.tcl) \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+	for picture in 6_final 6_final_zoom; do \
+	  convert $(ECO_PICTURES)/$$picture.png -resize 640x -colors 256 $(ECO_PICTURES)/$${picture}_640.png || exit 1; \
+	done
