@@ -564,3 +564,30 @@ The port set is what the neighbours' ``BUFx4_ASAP7_75t_L`` and the top's
 ``BUFx8_ASAP7_75t_L`` leaf give at the slow corner with the 2.4 fF port load.
 The second set lies between the table points of the models, where their
 linear interpolation departs most from the timer.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the chunk-wait register at 0x034 (*DUGITE-BIN interface*,
+section Registers) as a functional ECO on release 1.0's layout (*DUGITE-BIN
+specification*, section Chunk-wait counter). For the top it changes only the
+following; every figure of these notes stands for both releases unless listed
+here (run 9, ``runs/run09_release11.rst``).
+
+- The abstract is unchanged: the one built from the changed layout equals
+  ``views/binner.lef``. Pins, pin order, outline, keep-out and supply stripes
+  are as above.
+- The timing models are new, committed in ``views/chunk_wait/`` and built by
+  ``make eco-views`` into ``build/eco/chunk_wait/views/`` with the GDS,
+  netlist, parasitics and mode constraints of the changed layout. The top
+  reads these in place of release 1.0's.
+- Scan chain 5 takes the 32 new flops between ``u_csr.head_base[2]`` and
+  ``u_csr.head_base[0]`` and has 1,337 flops (odd, so it still returns its
+  input inverted). A full load takes 1,337 shift cycles, 13.37 us at 10 ns.
+- The new counter's clock gate hangs beside ``u_csr.u_config_gate`` on the
+  same clock leaf; its flops are clocked 755.5 to 756.8 ps after the layout
+  tool's clock source, against 752.2 to 753.5 ps for the configuration flops.
+- Setup at SS is +37.2 ps, on the new counter (release 1.0: +40.1 ps); hold at
+  FF is +9.6 ps on the same path as in release 1.0. Block power at TT moves by
+  under 0.01 mW (29.852, 9.663 and 2.647 mW at full load, quarter rate and
+  idle, estimates).

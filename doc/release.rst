@@ -1,12 +1,88 @@
-DUGITE-BIN release 1.0
-======================
+DUGITE-BIN release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, **chunk waits** at 0x034 (*DUGITE-BIN
+interface*, section Registers): the core cycles in which a chunk crossing waits
+for a free chunk. It is a functional ECO on release 1.0's routed database, by
+the rule of *DUGITE-BIN specification*, section Changes after freeze, and its
+figures come from run 9 (``runs/run09_release11.rst``), a clean checkout of
+commit 5a824ba. Release 1.1 is the commit that records run 9. Every other
+behaviour is that of release 1.0.
+
+For the top, the block stays pin-compatible: pins, pin order, outline,
+keep-out and supply pins are unchanged, and the abstract built from the
+changed layout equals ``views/binner.lef`` byte for byte (``make
+eco-abstract``). No top-level floorplan or routing change is needed. What the
+top takes anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - file
+     - built by
+   * - timing models at SS, TT and FF
+     - ``build/eco/chunk_wait/views/binner_slow.lib``, ``binner_typical.lib``,
+       ``binner_fast.lib``, committed under ``views/chunk_wait/``
+     - ``make eco-views``, ``make eco-views-commit``
+   * - GDS, merged
+     - ``build/eco/chunk_wait/views/binner.gds``
+     - ``make eco-views``
+   * - final netlist
+     - ``build/eco/chunk_wait/views/binner.v``
+     - ``make eco-views``
+   * - parasitics of each corner
+     - ``build/eco/chunk_wait/views/binner_slow.spef``, ``binner_typical.spef``,
+       ``binner_fast.spef``
+     - ``make eco-views``
+   * - constraints of each mode
+     - ``build/eco/chunk_wait/views/binner_func.sdc``, ``binner_shift.sdc``
+       (the same constraints; the resolved files name other reference
+       registers)
+     - ``make eco-views``
+   * - register 0x034 and the narrowed address-error row
+     - *DUGITE-BIN interface*, section Registers
+     - documents
+   * - check of the models and the abstract against the changed layout
+     - ``build/eco/chunk_wait/checks/``
+     - ``make eco-own-checks``
+   * - sign-off of the change
+     - ``build/signoff/binner_chunk_wait/report.json``
+     - ``make signoff``
+   * - layout pictures, the new cells highlighted
+     - ``doc/images/binner_chunk_wait.png``, ``binner_chunk_wait_zoom.png``
+     - ``make eco-picture``
+
+The abstract ``views/binner.lef`` is not reissued. The timing models are
+written from the changed layout, one corner a session, and the views' check
+holds every port of each against that layout within 2 ps (port set) and 5 ps
+(edge set), as for release 1.0; they were not compared arc by arc with release
+1.0's models. Scan chain 5, which holds ``u_csr.head_base``, grew from 1,305 to
+1,337 flops; the scan ports are unchanged, and a test program that counts
+chain lengths takes the new length.
+
+Status: in run 9, ``make signoff`` gave SIGNOFF PASS for release 1.1's
+configuration (30 checks passed; ``frozen`` passed with no release 1.0 cell
+moved, 507 added, 221 swept) and for release 1.0's in the same run, and every
+own check passed on both layouts. The release bars on the change gave
+SIGNOFF PASS (31 checks passed, the record among
+them with 24 of 24 figures within their bounds; antenna, levels and faults not
+applicable). Setup is +37.2 ps at SS (on the new counter) and hold +9.6 ps
+at FF; power and the power ratios are within 0.01 mW of release 1.0's. The
+six-bin stream stays open as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``binner`` is the hand-off of the block to the GPU top level. It
 is commit 2c3a53f, whose RTL is frozen since commit 47c3a8d, and its figures
 come from run 7 (``runs/run07_release.rst``), a clean checkout of that commit.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 Every deliverable is rebuilt by ``make`` from a clean checkout. The abstract
 and the timing models are also committed, and sign-off compares them with the
@@ -59,7 +135,7 @@ kit, so their cells in the GDS are empty and the top must merge the foundry's
 views of them.
 
 Status
-------
+~~~~~~
 
 ``make signoff`` on a clean checkout gave SIGNOFF PASS (30 checks passed, the
 record among them, 4 not applicable), and every own check passed, the check of
@@ -76,6 +152,8 @@ should know are listed in the design review and the integration notes.
 
 Estimates
 ---------
+
+Both releases rest on the same estimates.
 
 The SRAM views are typical only. Power, the static drop and the timing of
 paths that touch an SRAM are therefore estimates at every corner, and so are

@@ -1655,7 +1655,7 @@ nothing else are swept: 221 cells, timing and hold buffers included.
      - 1
      - the error flag, since 0x034 is no longer refused
 
-.. list-table:: Size of the change, derived and as built (``make eco-layout``, frozen figures of sign-off)
+.. list-table:: Size of the change, derived and as built (``make eco-layout``, frozen figures of sign-off in runs 8 and 9)
    :header-rows: 1
 
    * - figure

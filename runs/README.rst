@@ -1,8 +1,9 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of run 6, written by the sign-off command's
-record option. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+``signoff.csv`` holds the figures written by the sign-off command's record
+option: those of ``binner`` from run 6 (run 9 wrote them again unchanged) and
+those of ``binner_chunk_wait`` from run 9. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -111,3 +112,14 @@ fill.
      - 0
      - 6,696
      - ``run08_chunk_wait.rst``
+   * - 9
+     - commit 5a824ba, clean clone; release 1.0 and the chunk-wait change
+     - both to GDS, whole sign-off of both (PASS, PASS), own checks on both,
+       release bars on the change (PASS)
+     - +37.2 (1.0: +40.1)
+     - 0
+     - +9.6
+     - 14 gcells, one track each (1.0's global route)
+     - 0
+     - 6,696 (1.0: 6,665)
+     - ``run09_release11.rst``

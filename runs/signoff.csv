@@ -21,3 +21,25 @@ binner,setup_slack_ns,0.040106
 binner,synth_cells,34710
 binner,timed_endpoints,39340
 binner,wire_length_um,263479
+binner_chunk_wait,bench_cycles,8764
+binner_chunk_wait,bench_first_write_max,17
+binner_chunk_wait,bench_idle_end_ns,3605
+binner_chunk_wait,bench_idle_start_ns,1605
+binner_chunk_wait,bench_large_small_delay,143
+binner_chunk_wait,bench_six_bin_first_write_max,16
+binner_chunk_wait,bench_six_bin_rate,0.986
+binner_chunk_wait,bench_tiled_first_write_max,16
+binner_chunk_wait,bench_tiled_rate,1
+binner_chunk_wait,bench_vertex_rate,1
+binner_chunk_wait,cell_area_um2,6696.21
+binner_chunk_wait,core_area_um2,16068.2
+binner_chunk_wait,die_area_um2,16632.1
+binner_chunk_wait,excepted_endpoints,0
+binner_chunk_wait,exceptions,2
+binner_chunk_wait,hold_slack_ns,0.009557
+binner_chunk_wait,period_ns,1
+binner_chunk_wait,power_mw,16.7885
+binner_chunk_wait,setup_slack_ns,0.037183
+binner_chunk_wait,synth_cells,35587
+binner_chunk_wait,timed_endpoints,39470
+binner_chunk_wait,wire_length_um,266202
