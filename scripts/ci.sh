@@ -1,38 +1,74 @@
 #!/usr/bin/env bash
 # usage: scripts/ci.sh, from the project's root
+# The groups of steps share no build folder, so they run side by side. Each
+# step's status and time are kept in build/ci, and a step without a status
+# counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 placed=build/flow/results/3_place
-passed=0
-failed=0
-failures=()
+status_dir=build/ci
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
 
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "== $name"
   if "$@"; then
+    echo pass > "$status_dir/$name.status"
+  else
+    echo fail > "$status_dir/$name.status"
+  fi
+  echo "== $name: $(cat "$status_dir/$name.status"), $((SECONDS - start)) s"
+}
+
+# the patched copy's bench builds its own simulation, so it runs alone
+bench_steps=(model bench-assertions bench-four-state eco-model)
+eco_steps=(eco-bench)
+layout_steps=(signoff-function place equivalence floorplan signoff-early)
+
+bench_group() {
+  step model python3 model/test_model.py
+  step bench-assertions tb/run.sh verilator
+  step bench-four-state tb/run.sh simulator
+  step eco-model make eco-model
+}
+
+eco_group() {
+  step eco-bench make eco-bench
+}
+
+layout_group() {
+  step signoff-function signoff run signoff/binner.toml --only lock,design,bench,mutants,coverage -j 4
+  step place make place
+  step equivalence make equivalence EQ_NETLIST=$placed.v
+  step floorplan make check-floorplan
+  step signoff-early signoff run signoff/binner.toml --early $placed.def
+}
+
+start=$SECONDS
+pids=()
+for group in bench eco layout; do
+  ${group}_group > "$status_dir/$group.log" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log"
+
+passed=0
+failed=0
+for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}"; do
+  if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed: $name"
   fi
-}
-
-step model python3 model/test_model.py
-step bench-assertions tb/run.sh verilator
-step bench-four-state tb/run.sh simulator
-step eco-model make eco-model
-step eco-bench make eco-bench
-step signoff-function signoff run signoff/binner.toml --only lock,design,bench,mutants,coverage -j 4
-step place make place
-step equivalence make equivalence EQ_NETLIST=$placed.v
-step floorplan make check-floorplan
-step signoff-early signoff run signoff/binner.toml --early $placed.def
-
-for name in "${failures[@]}"; do
-  echo "failed: $name"
 done
+echo "ci: $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
