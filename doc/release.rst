@@ -9,7 +9,9 @@ interface*, section Registers): the core cycles in which a chunk crossing waits
 for a free chunk. It is a functional ECO on release 1.0's routed database, by
 the rule of *DUGITE-BIN specification*, section Changes after freeze, and its
 figures come from run 9 (``runs/run09_release11.rst``), a clean checkout of
-commit 5a824ba. Release 1.1 is the commit that records run 9. Every other
+commit 5a824ba. Release 1.1 is commit 7952399, the commit that records run
+9; run 10 (``runs/run10_release11_check.rst``), a clean checkout of it, gave
+the same verdicts and databases. Every other
 behaviour is that of release 1.0.
 
 For the top, the block stays pin-compatible: pins, pin order, outline,

@@ -123,3 +123,14 @@ fill.
      - 0
      - 6,696 (1.0: 6,665)
      - ``run09_release11.rst``
+   * - 10
+     - commit 7952399, clean clone; releases 1.0 and 1.1
+     - both to GDS, whole sign-off of both with the record compared (PASS,
+       PASS), own checks on both, release bars on the change (PASS)
+     - +37.2 (1.0: +40.1)
+     - 0
+     - +9.6
+     - 14 gcells, one track each (1.0's global route)
+     - 0
+     - 6,696 (1.0: 6,665)
+     - ``run10_release11_check.rst``
