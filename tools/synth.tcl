@@ -36,6 +36,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # constraints
+# An implementation at another clock gives its periods as Tcl variables of the
+# SDC (SYNTH_SDC_VARS, name and value pairs), set ahead of reading it.
+if {[info exists env(SYNTH_SDC_VARS)]} {
+  foreach {name value} $env(SYNTH_SDC_VARS) {
+    set $name $value
+  }
+}
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Port budgets count from the registers' mean clock arrival, so the clocks are
