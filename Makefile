@@ -9,7 +9,13 @@ include $(TOOLS_MK)
 
 FLOW_NETLIST ?= build/synth/binner.v
 FLOW_SDC ?= constraints/binner.sdc
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
+# flow configuration, its files and what else the stamps and the flow are given;
+# another implementation (scripts/grade.mk) sets these
+FLOW_CONFIG ?= flow/config.mk
+FLOW_MORE_INPUTS ?=
+FLOW_MORE_ARGS ?=
+FLOW_SIGNOFF ?= signoff/binner.toml
 RESULTS := $(FLOW_DIR)/results
 OBJECTS := $(FLOW_DIR)/objects
 STAMPS := $(FLOW_DIR)/stamps
@@ -19,7 +25,7 @@ PICTURES := $(FLOW_DIR)/pictures
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) \
 	RESULTS_DIR=$(abspath $(RESULTS)) \
 	OBJECTS_DIR=$(abspath $(OBJECTS)) \
@@ -29,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(FLOW_MORE_ARGS)
 
 .PHONY: synth floorplan place grt cts route eco final gds picture check-floorplan early clean FORCE
 
@@ -50,12 +56,12 @@ gds: $(STAMPS)/gds
 define stage
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(DONT_USE_CELLS) $(OPENROAD_EXE)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(DONT_USE_CELLS) $(OPENROAD_EXE)$(FLOW_MORE_ARGS)'; } > $$@.new
 	@if cmp -s $$@.new $$@ && [ -e $(3) ]; then rm $$@.new; \
 	else echo "$(1): inputs changed"; $(MAKE) --no-print-directory run-$(1) && mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
+$(eval $(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_MORE_INPUTS) flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,$(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl,$(RESULTS)/3_place.def))
 $(eval $(call stage,cts,$(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl,$(RESULTS)/4_cts.odb))
@@ -115,7 +121,7 @@ check-floorplan: $(CHECK_AFTER)
 		$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
 
 early: $(STAMPS)/place
-	signoff run signoff/binner.toml --early $(RESULTS)/3_place.def
+	signoff run $(FLOW_SIGNOFF) --early $(RESULTS)/3_place.def
 
 # pictures
 PICTURE_DEF ?= $(RESULTS)/3_place.def
@@ -144,14 +150,18 @@ all: gds
 
 SIGNOFF_FLAGS ?=
 
-# release 1.0 and the change after it, each with the project's own checks
-signoff: all views eco-views
+# release 1.0, the change after it and the speed grade, each with the
+# project's own checks
+signoff: all views eco-views grade-views
 	status=0; \
 	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/binner_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/grade.mk

@@ -23,6 +23,7 @@ foreach corner $corners {
 # The mode's SDC sources a sign-off helper that finds the reference registers.
 # A top cannot source it, so the constraints are written out once resolved.
 set ::clock_tree_built 1
+source scripts/sdc_vars.tcl
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc $::env(VIEWS_DIR)/binner_$mode.raw.sdc

@@ -22,6 +22,7 @@ read_spef $::env(VIEWS_SPEF)
 # registers, and without its driving cells, which would otherwise be counted
 # into every arc of the model.
 set ::clock_tree_built 1
+source scripts/sdc_vars.tcl
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 

@@ -81,6 +81,8 @@ POWER_RUNS := workload quarter idle
 POWER_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 POWER_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 POWER_SDC ?= constraints/func.sdc
+# the bench's clock, for an implementation at another period (+period_ns=)
+POWER_PLUSARGS ?=
 POWER_BENCH := $(BENCH_DIR)/binner_tb.sv $(wildcard $(BENCH_DIR)/*.svh) scripts/power_dump.sv
 
 $(POWER_DIR)/final.v: $(POWER_NETLIST) $(POWER_SPEF)
@@ -96,7 +98,7 @@ $(POWER_DIR)/obj/power_dump: $(POWER_DIR)/final.v $(CELL_MODELS) $(MACRO_MODELS)
 
 # the activity counts only if the bench passes on the netlist
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_dump
-	timeout $(CHECK_TIMEOUT) $< +test=$* +verilator+rand+reset+2 +vcd=$@.part > $(POWER_DIR)/$*.log 2>&1 \
+	timeout $(CHECK_TIMEOUT) $< +test=$* $(POWER_PLUSARGS) +verilator+rand+reset+2 +vcd=$@.part > $(POWER_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$*.log; rm -f $@.part; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL check-power: bench $* fails on the netlist"; exit 1; }
 	mv $@.part $@

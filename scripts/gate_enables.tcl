@@ -16,6 +16,7 @@ read_liberty $platform/fakeregfile_128x64.lib
 
 read_verilog $::env(GATES_NETLIST)
 link_design binner
+source scripts/sdc_vars.tcl
 read_sdc $::env(GATES_SDC)
 
 set out [open $::env(GATES_OUT) w]

@@ -14,6 +14,7 @@ read_liberty $platform/fakeregfile_128x64.lib
 # final netlist and parasitics
 read_verilog $::env(POWER_NETLIST)
 link_design binner
+source scripts/sdc_vars.tcl
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
