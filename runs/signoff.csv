@@ -21,6 +21,28 @@ binner,setup_slack_ns,0.040106
 binner,synth_cells,34710
 binner,timed_endpoints,39340
 binner,wire_length_um,263479
+binner_1100,bench_cycles,8764
+binner_1100,bench_first_write_max,17
+binner_1100,bench_idle_end_ns,3280
+binner_1100,bench_idle_start_ns,1460
+binner_1100,bench_large_small_delay,143
+binner_1100,bench_six_bin_first_write_max,16
+binner_1100,bench_six_bin_rate,0.986
+binner_1100,bench_tiled_first_write_max,16
+binner_1100,bench_tiled_rate,1
+binner_1100,bench_vertex_rate,1
+binner_1100,cell_area_um2,6958.54
+binner_1100,core_area_um2,16068.2
+binner_1100,die_area_um2,16632.1
+binner_1100,excepted_endpoints,0
+binner_1100,exceptions,2
+binner_1100,hold_slack_ns,0.008467
+binner_1100,period_ns,0.909
+binner_1100,power_mw,67.0511
+binner_1100,setup_slack_ns,0.017825
+binner_1100,synth_cells,36886
+binner_1100,timed_endpoints,39470
+binner_1100,wire_length_um,265339
 binner_chunk_wait,bench_cycles,8764
 binner_chunk_wait,bench_first_write_max,17
 binner_chunk_wait,bench_idle_end_ns,3605
