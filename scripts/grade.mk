@@ -48,7 +48,7 @@ $(GRADE_SDC): constraints/binner.sdc scripts/grade.mk
 # synthesis of the patched copy at the grade's clock
 grade-synth: $(GRADE_DIR)/synth.done
 
-$(GRADE_DIR)/synth.done: $(ECO_SRC)/design.json $(GRADE_SDC)
+$(GRADE_DIR)/synth.done: $(ECO_SRC)/design.json $(GRADE_SDC) constraints/binner.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory $(GRADE_SYNTH) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC_VARS="$(GRADE_SDC_VARS)" \
 	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
 	touch $@
@@ -104,9 +104,10 @@ grade-own-checks: grade-layout $(GRADE_DESIGN)
 	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(GRADE_SYNTH) POWER_PLUSARGS=$(GRADE_BENCH_PERIOD) \
 	  CHECK_DEF=$(GRADE_RESULTS)/6_final.def CHECK_NETLIST=$(GRADE_SYNTH) CHECK_AFTER=$(GRADE_STAMPS)/gds
 
-# picture of the grade's layout
+# picture of the grade's layout; the 640-pixel copy is that of doc/images
 grade-picture: grade-layout
 	$(GRADE_MAKE) picture PICTURE_DEF=$(GRADE_RESULTS)/6_final.def
+	convert $(GRADE_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(GRADE_DIR)/flow/pictures/6_final_640.png
 
 # sign-off of the grade alone
 grade-signoff: grade-views $(GRADE_DESIGN)
@@ -114,3 +115,28 @@ grade-signoff: grade-views $(GRADE_DESIGN)
 	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
+
+# setup endpoints by class at SS, the table of the specification's section
+# What release 1.1 needs at 0.909 ns: release 1.1's sign-off read at the
+# grade's period, and the grade's (BEFORE_RUN and AFTER_RUN name the runs of the two folders)
+GRADE_CLASSES_BEFORE ?= build/signoff/binner_$(ECO)
+GRADE_CLASSES_AFTER ?= build/signoff/$(GRADE_NAME)
+GRADE_CLASSES_TABLE ?= doc/grade_classes.rst
+
+.PHONY: grade-classes
+grade-classes:
+	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "give BEFORE_RUN and AFTER_RUN, the runs of the two sign-off folders"; exit 1; }
+	python3 scripts/slack_classes.py \
+	  "release 1.1 ($(BEFORE_RUN), less 91 ps)=$(GRADE_CLASSES_BEFORE)/timing/func/SS/sta.tsv:91" \
+	  "grade ($(AFTER_RUN))=$(GRADE_CLASSES_AFTER)/timing/func/SS/sta.tsv:0" \
+	  --under 0 --title "Setup endpoints at SS below 0 ps, by class" > $(GRADE_CLASSES_TABLE).part
+	mv $(GRADE_CLASSES_TABLE).part $(GRADE_CLASSES_TABLE)
+
+# port timing of the grade's models against release 1.1's, and of release
+# 1.1's against 1.0's, for the release notes
+.PHONY: release-model-changes
+release-model-changes:
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views MODEL_CHANGES_TO=views/$(ECO) \
+	  MODEL_CHANGES_TITLE="Release 1.1 against release 1.0" MODEL_CHANGES_OUT=doc/model_changes_11.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/$(ECO) MODEL_CHANGES_TO=$(GRADE_VIEWS_COMMITTED) \
+	  MODEL_CHANGES_TITLE="The 1,100 MHz grade against release 1.1" MODEL_CHANGES_OUT=doc/model_changes_12.rst

@@ -18,7 +18,7 @@ VIEWS := $(VIEWS_DIR)/binner.gds $(VIEWS_DIR)/binner.lef $(VIEWS_DIR)/binner.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/binner_$(corner).spef $(VIEWS_DIR)/binner_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/binner_$(mode).sdc)
 
-.PHONY: views views-commit check-views
+.PHONY: views views-commit check-views model-changes
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -97,3 +97,18 @@ check-views: $(VIEWS_VARS) $(VIEWS_DIR)/binner_func.sdc $(foreach corner,$(VIEWS
 	python3 scripts/check_views.py $(VIEWS_CHECK_LEF) $(VIEWS_CHECK_FROM)/binner_%.lib \
 	  $(VIEWS_CHECK_DIR) $(VIEWS_CORNERS) || status=1; \
 	exit $$status
+
+# port timing of two sets of committed models, for the release notes
+MODEL_CHANGES_FROM ?= views
+MODEL_CHANGES_TO ?= views/chunk_wait
+MODEL_CHANGES_TITLE ?= Port timing changes from release 1.0 to 1.1
+MODEL_CHANGES_OUT ?= build/docs/model_changes.rst
+
+model-changes: $(MODEL_CHANGES_OUT)
+
+$(MODEL_CHANGES_OUT): scripts/model_changes.py \
+  $(foreach corner,$(VIEWS_CORNERS),$(MODEL_CHANGES_FROM)/binner_$(corner).lib $(MODEL_CHANGES_TO)/binner_$(corner).lib)
+	mkdir -p $(@D)
+	python3 scripts/model_changes.py $(MODEL_CHANGES_FROM) $(MODEL_CHANGES_TO) \
+	  --title "$(MODEL_CHANGES_TITLE)" > $@.tmp
+	mv $@.tmp $@
