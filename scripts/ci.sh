@@ -7,6 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 placed=build/flow/results/3_place
+grade_placed=build/binner_1100/flow/results/3_place
 status_dir=build/ci
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
@@ -28,6 +29,7 @@ step() {
 bench_steps=(model bench-assertions bench-four-state eco-model)
 eco_steps=(eco-bench)
 layout_steps=(signoff-function place equivalence floorplan signoff-early)
+grade_steps=(grade-function grade-place grade-floorplan grade-early)
 
 bench_group() {
   step model python3 model/test_model.py
@@ -48,20 +50,32 @@ layout_group() {
   step signoff-early signoff run signoff/binner.toml --early $placed.def
 }
 
+# the speed grade's bench runs at its own clock, 0.909 ns
+grade_group() {
+  step grade-function signoff run signoff/binner_1100.toml --only lock,design,bench -j 2
+  step grade-place make grade-place NUM_CORES=4
+  step grade-floorplan make grade-check-floorplan NUM_CORES=4
+  step grade-early signoff run signoff/binner_1100.toml --early $grade_placed.def
+}
+
 start=$SECONDS
+
+# the patched copy is shared by the eco and grade groups, so it is made first
+make eco-src grade-design > "$status_dir/copy.log" 2>&1 || { cat "$status_dir/copy.log"; echo "ci: the patched copy was not made"; }
+
 pids=()
-for group in bench eco layout; do
+for group in bench eco layout grade; do
   ${group}_group > "$status_dir/$group.log" 2>&1 &
   pids+=($!)
 done
 for pid in "${pids[@]}"; do
   wait "$pid"
 done
-cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log"
+cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log" "$status_dir/grade.log"
 
 passed=0
 failed=0
-for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}"; do
+for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}" "${grade_steps[@]}"; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else
