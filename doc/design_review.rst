@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the requirements,
 with the kit's LEF and Liberty files for figures. No flow or simulation was run
 for the review. A second reading of the plan added cases S1 to S5. A reading of
 the signed-off block before hand-off (run 3) added S6 and C1 to C6, and the
-release review added C7. Each row gives
-the failing case, its severity, the change made or the reason for none, and the
+release review added C7. A reading of the speed grade's plan, against the
+grade's first layout and sign-off, added G1 to G9. Each row gives the
+failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -253,6 +254,149 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        faults.
      - sign-off ``bench`` and ``faults``; ``tb/run.sh verilator``, ``tb/run.sh
        simulator``
+   * - G1 SLVT leakage against the idle ratio
+     - The grade's first layout has 4,833 SLVT cells of 42,495 (11.4%, own
+       ``check-slvt``), and its own ``check-power`` reads 1.730 mW of standard
+       cells at idle against 12.698 mW on the workload (0.136, quarter rate
+       0.364). SLVT at 28% takes 7,065 more cells. Each cell's leakage at TT
+       in sign-off ``power`` of the grade, scaled by the Liberty ratio of its
+       master's SLVT leakage to its own, gives 0.10 mW more for the average
+       cell (idle 0.143) but 0.22 mW for the 7,065 leakiest, 6,243 of them
+       scan flops, and idle then reads 0.151. The idle bound breaks at 0.21 mW
+       of added leakage.
+     - medium
+     - The Vt budget is set on leakage as well as on count. SLVT stays off the
+       scan flops, the clock gates and the tree buffers, and the cells moved
+       to SLVT may add at most 0.2 mW of leakage at TT over the first layout.
+       A full adder (``FAx1``) adds about 11 nW in SLVT against 29 nW for a
+       scan flop, so the adders and lane compares that the plan names fit in
+       the 16 points left. The idle ratio stays the deciding check.
+     - own ``check-slvt`` and ``check-power`` of the grade; sign-off ``power``
+   * - G2 useful skew against hold at FF
+     - At the 20 capture flops of the grade's worst setup endpoints (17.8 to
+       35.8 ps at SS, sign-off timing/func/SS) the D pins keep 34.9 to
+       110.8 ps of hold at FF, but the SI pins, fed by the chain neighbour,
+       keep only 15.5 to 36.5 ps (timing/func/FF and timing/shift/FF). The
+       next stage from these flops keeps 117.6 ps of setup or more (static
+       timing of the sign-off database at SS). The SI pin therefore sets the
+       room for skew. ``u_tri_setup.zero`` (24.8 ps of setup) can take
+       10.5 ps before its SI hold falls to the 5 ps margin, and the other 19
+       between 15.7 and 31.5 ps. A flop left at 5 ps reads about -1 ps in
+       flat timing at a top, which reads hold 4 to 6 ps worse.
+     - medium
+     - The skew rule counts every data pin of the capture flop at FF in both
+       modes, SI included, and takes a margin of 10 ps, the hold margin after
+       the tree, which covers the top's difference. Skew is spent only where
+       the SI hold allows it. At the SRAMs the least hold at FF is 20.1 ps
+       (bank 0) and 24.5 ps at bank 7, whose write data holds the worst SRAM
+       setup (41.4 ps).
+     - sign-off ``slack`` (func and shift at FF) of the grade's first
+       sign-off and of every layout that uses skew
+   * - G3 port paths at the shorter period
+     - Sign-off rows with a port at one end (timing/func/SS and FF of the
+       grade, release 1.1's run 10 in parentheses) keep at least 57.7 ps of
+       setup at SS (``fc_valid`` to ``fc_ready``, 86.0), 66.7 ps from
+       ``lst_ready`` to the output gate's enable (154.0), 73.3 ps from
+       ``vtx_valid`` to ``vtx_ready`` (110.2) and 118.8 ps on outputs
+       (``lst_valid``). The AXI group keeps 684.0 ps. Hold at FF is 8.5 ps
+       from ``s_axi_araddr[4]`` into ``access_address[4]`` (13.3), the
+       block's worst hold, and 13.0 to 13.1 ps for ``axi_rst_n``,
+       ``scan_in[0]`` and ``scan_in[6]`` (21.6 to 31.2).
+     - low
+     - None for setup, where no group comes within 10 ps. The AXI inputs'
+       hold is within 10 ps but above the 5 ps margin of the timing ECO
+       stage, and keeps about 2.5 ps if a top reads it 6 ps worse. It is
+       reported with the FF hold for the top's budget.
+     - sign-off ``slack`` of the grade's first sign-off
+   * - G4 scan shift on the grade's tree
+     - Shift-mode hold at FF between chain neighbours (SI pins, sign-off
+       timing/shift/FF of the grade) is at least 9.9 ps
+       (``u_tri_setup.factor[49]`` to ``factor[0]``), with 2 SI pins below
+       10 ps, 96 below 15 ps and 473 below 20 ps, against 9.6 ps, 2, 65 and
+       422 in release 1.1. The chains hold 87 flops and seven of 1,309, not
+       the 1,302 or 1,303 of section Scan.
+     - low
+     - None. The plan holds. The grade's own ``check-scan`` shifts every chain
+       through, with 1,478 bits compared on chain 0, 256 on each of chains 1
+       to 7 and none wrong. The chain lengths of the grade go in its run
+       record.
+     - sign-off ``slack`` (shift mode) and own ``check-scan`` of the grade
+   * - G5 static drop with more SLVT
+     - Sign-off ``ir`` of the grade reads 8.94 mV on VSS (1.28%) and 8.12 mV
+       on VDD (1.16%) at the X warp table, with 67.05 mW in the block, the
+       stated SRAM figures included. Release 1.1 read 2.54 mV (0.36%). SLVT
+       at 28% adds 0.10 to 0.22 mW (G1), under 0.4% of the block's power, so
+       the drop would rise to about 8.97 mV (1.28%), an estimate by scaling
+       that was not run. The layout flow's own estimate for the grade is
+       12.53 mV on VSS at the slow corner (1.99%), against 9.46 mV for
+       release 1.1.
+     - low
+     - None for sign-off, which keeps 3.7 mV to the limit of 12.6 mV with the
+       SRAMs at their stated figures. The layout flow's estimate lies
+       0.07 mV under 2% and cannot serve as an early check of the grade, so a
+       layout with more SLVT is judged by sign-off ``ir``.
+     - sign-off ``ir`` of the grade's first sign-off
+   * - G6 SRAM power counted twice
+     - For the grade, sign-off adds the stated 2.2 and 5.5 mW per macro
+       (48.40 mW) to what the SRAM Liberty charges for each edge (13.56 mW on
+       the workload), so the macros read 61.96 mW and the block 67.05 mW,
+       against 16.79 mW for release 1.1 at 1 GHz. The grade's own
+       ``check-power`` reads 20.57 mW of macros and 33.27 mW in all on the
+       same test. Release 1.0 avoided this count by stating no macro power
+       (R11).
+     - low
+     - The double count lies on the safe side for IR, and the limit still
+       holds (G5). The power given to the top is the cells' and the Liberty
+       macros' (33.27 mW on the workload by ``check-power``), and the
+       67.05 mW of sign-off is named in the run record as the IR load only.
+     - sign-off ``power`` and ``ir``, own ``check-power`` of the grade
+   * - G7 ``axi_clk`` balance
+     - The layout added delay buffers at the ``axi_clk`` port in steps of
+       about 24 ps and stopped with ``axi_clk`` 11.4 ps after ``clk`` at the
+       slow corner (249.2 against 237.8 ps in the grade's clock tree log),
+       one buffer after it arrived 12.7 ps before it, so neither count meets
+       the 10 ps of section Clock trees. Sign-off reads the mean arrivals as
+       227.5 and 245.5 ps at SS (18.0 ps apart) and 131.3 and 141.1 ps at FF,
+       against 3.8 ps and -0.3 ps in release 1.1. Hold at FF from ``clk``
+       registers into ``axi_clk`` registers fell from 28.5 to 21.2 ps
+       (``u_csr.access_rdata[10]`` to ``u_axi_slave.answer_rdata[10]``).
+     - low
+     - The last step takes a smaller delay cell, or the rule asks for the
+       buffer count nearest to zero. The grade can stand as laid out, because
+       the port budgets count from each clock's own mean arrival and the
+       crossings keep 21.2 ps of hold at FF and 170.0 ps of setup at SS.
+     - sign-off ``clocks`` and ``slack`` of the grade; the layout's clock tree
+       log
+   * - G8 synthesis after a change of constraints
+     - The grade's synthesis (``build/binner_1100/synth.done``) depends on the
+       design description and the generated wrapper
+       ``build/binner_1100/binner.sdc``, but not on ``constraints/binner.sdc``,
+       which it reads. The wrapper is rewritten only when its text changes,
+       and it sources the constraints rather than holding them, so a budget
+       changed in ``constraints/binner.sdc`` leaves the grade's netlist in
+       place. A makefile with the same two rules ran no synthesis after such
+       a change. The wrapper also sources the constraints by an absolute path
+       into the checkout that wrote it.
+     - low
+     - Closed. ``synth.done`` takes ``constraints/binner.sdc`` and the
+       synthesis script as prerequisites, as the layout stages do already
+       through their extra inputs. The absolute path stays, since the wrapper
+       is built in each checkout's own build folder and never committed.
+     - ``make -n grade-synth`` after touching ``constraints/binner.sdc``
+   * - G9 flow against sign-off, and latency
+     - The layout's final report gives the grade 14.16 ps of setup and
+       8.88 ps of hold, and sign-off gives 17.83 ps and 8.47 ps, so setup
+       reads 3.7 ps better and hold 0.42 ps worse in sign-off, inside the 5
+       and 0.5 ps of the plan. At 0.909 ns the bench gives the first list
+       write within 17 cycles (16 for the six-bin and tiled runs) against 26,
+       and 1.0 vertex per cycle.
+     - low
+     - None. The plan holds with these figures, though only 0.08 ps of the
+       hold band is left. Every check of the grade's first sign-off passes
+       except ``record``, because ``runs/signoff.csv`` has no row for the
+       grade yet.
+     - sign-off ``slack``, ``bench`` and ``goals`` of the grade's first
+       sign-off
 
 Assertion faults
 ----------------

@@ -591,3 +591,32 @@ here (run 9, ``runs/run09_release11.rst``).
   FF is +9.6 ps on the same path as in release 1.0. Block power at TT moves by
   under 0.01 mW (29.852, 9.663 and 2.647 mW at full load, quarter rate and
   idle, estimates).
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1,100 MHz grade ``binner_1100`` (*DUGITE-BIN
+specification*, section Speed grade of 1,100 MHz), with release 1.1's
+function. For the top it changes only the following (run 11,
+``runs/run11_grade.rst``).
+
+- ``clk`` runs at 0.909 ns and ``axi_clk`` at 1.818 ns, still divided from
+  ``clk`` and edge-aligned with it at the pins. The port budgets are the same
+  in ps, so the top's side of each port is unchanged.
+- The abstract equals ``views/binner.lef``. The timing models are committed in
+  ``views/binner_1100/`` and built by ``make grade-views`` into
+  ``build/binner_1100/views/`` with the GDS, netlist, parasitics and mode
+  constraints. *DUGITE-BIN release notes*, section Release 1.2, gives the
+  change of every port group's arcs against release 1.1.
+- Sign-off reads the clock latency as 245.5 ps at SS, 20 ps more than release
+  1.1. The mean arrivals at SS are 227.5 ps for ``clk`` and 245.5 ps for
+  ``axi_clk`` (131.3 and 141.1 ps at FF), so ``axi_clk`` lands 18.0 ps after
+  ``clk`` inside the block (design review G7). The crossings keep 21.2 ps of
+  hold at FF.
+- Hold at FF is +8.5 ps, on ``s_axi_araddr[4]`` into the AXI slave. A top
+  that reads hold 6 ps worse in flat timing keeps about 2.5 ps there.
+- The scan chains are the grade's own: 87 flops on chain 0 and 1,309 on each
+  of chains 1 to 7. A full load takes 1,309 shift cycles, 13.09 us at 10 ns.
+- Block power at TT at 1,100 MHz is 33.3, 10.8 and 3.0 mW at full load,
+  quarter rate and idle (estimates), against 29.9, 9.7 and 2.6 mW for release
+  1.1 at 1,000 MHz.

@@ -1,6 +1,104 @@
 DUGITE-BIN release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1,100 MHz grade ``binner_1100`` (*DUGITE-BIN
+specification*, section Speed grade of 1,100 MHz): release 1.1's function,
+synthesized and laid out afresh with ``clk`` at 0.909 ns and ``axi_clk`` at
+1.818 ns. Releases 1.0 and 1.1 are unchanged and are rebuilt by the same
+``make``. The grade's figures come from run 11 (``runs/run11_grade.rst``), and
+run 12 (``runs/run12_release12.rst``), a clean checkout, gave the release's
+verdicts.
+
+The grade drops into release 1.0's slot. Its abstract equals
+``views/binner.lef`` byte for byte (``make grade-abstract``), so pins, pin
+order, outline, keep-out and supply pins are as before. The top swaps these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - file
+     - built by
+   * - timing models at SS, TT and FF
+     - ``build/binner_1100/views/binner_slow.lib``, ``binner_typical.lib``,
+       ``binner_fast.lib``, committed under ``views/binner_1100/``
+     - ``make grade-views``, ``make grade-views-commit``
+   * - GDS, merged
+     - ``build/binner_1100/views/binner.gds``
+     - ``make grade-views``
+   * - final netlist
+     - ``build/binner_1100/views/binner.v``
+     - ``make grade-views``
+   * - parasitics of each corner
+     - ``build/binner_1100/views/binner_slow.spef``, ``binner_typical.spef``,
+       ``binner_fast.spef``
+     - ``make grade-views``
+   * - constraints of each mode, at the grade's periods
+     - ``build/binner_1100/views/binner_func.sdc``, ``binner_shift.sdc``
+     - ``make grade-views``
+   * - check of the models and the abstract against the grade's layout
+     - ``build/binner_1100/checks/``
+     - ``make grade-own-checks``
+   * - sign-off of the grade
+     - ``build/signoff/binner_1100/report.json``
+     - ``make signoff``
+   * - layout picture
+     - ``doc/images/binner_1100.png``
+     - ``make grade-picture``
+
+The scan chains are the grade's own: chain 0 has 87 flops and chains 1 to 7
+have 1,309 each, so a full load takes 1,309 shift cycles. Every chain is odd
+and returns its input inverted. The clock latency that sign-off reads at SS is
+245.5 ps against release 1.1's 225.3 ps, so the models' setup arcs at the pins
+shrink and their hold arcs grow by about 20 ps before any change of the paths
+themselves.
+
+Block power at TT at 1,100 MHz, from the project's power check on the routed
+netlist (estimates, on typical-only SRAM views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total (mW)
+     - SRAMs, Liberty (mW)
+     - standard cells (mW)
+     - ratio of standard cells to full load
+   * - full load, ``test=workload``
+     - 33.266
+     - 20.568
+     - 12.698
+     - 1
+   * - quarter rate, ``test=quarter``
+     - 10.819
+     - 6.196
+     - 4.623
+     - 0.364
+   * - idle, ``test=idle``
+     - 3.019
+     - 1.289
+     - 1.730
+     - 0.136
+
+Sign-off's power figure, 67.05 mW at full load, adds the stated SRAM figures
+(2.2 mW per 64x28, 5.5 mW per 128x64) on top of Liberty's, so that the static
+drop (1.28% on the worst rail) is reckoned above the stated SRAM power.
+
+For the top's timing, the tables below give, for each port group and corner, the largest change of setup,
+hold and clock-to-output between two sets of models (``make release-model-changes``).
+The grade's changes come mostly from its later clock. Release 1.1's changes
+against release 1.0 stay within 2 ps.
+
+.. include:: model_changes_12.rst
+
+.. include:: model_changes_11.rst
+
+Status: see ``runs/run12_release12.rst``. The six-bin stream runs at 0.986
+vertex per cycle at the grade's clock, as in release 1.0, and stays open.
+
 Release 1.1
 -----------
 

@@ -1689,3 +1689,261 @@ stage's own timing after its repair, the new flops are clocked at 755.5 to
 ``clk`` chain that holds ``u_csr.head_base``, between ``head_base[2]`` and
 ``head_base[0]``, so that chain grows by 32 flops.
 
+
+Speed grade of 1,100 MHz
+------------------------
+
+The GPU's upper bin runs its core clock at 1,100 MHz and needs a binner that
+closes there and drops into the same slot. The grade ``binner_1100`` is a
+second implementation of release 1.1's function, the patched copy of section
+Functional change, with the same RTL, model, test cases and testbench. It is
+synthesized and laid out afresh at the shorter period, in ``build/binner_1100``,
+and keeps everything that the top sees except timing. Its abstract must equal
+``views/binner.lef``, so the top swaps only the timing models, netlist, GDS and
+parasitics. Its limits are ``signoff/binner_1100.limits.toml``.
+
+.. list-table:: Release 1.1 and the grade
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - grade
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1,000 MHz (1.000 ns)
+     - 1,100 MHz (0.909 ns)
+   * - ``axi_clk``, divided from ``clk`` and edge-aligned with it
+     - 2.000 ns
+     - 1.818 ns
+   * - scan shift, uncertainty (setup, hold), derates
+     - 10 ns, 30 and 8 ps, 5% (10% on the SRAMs)
+     - the same
+   * - port budgets
+     - table of section Port budgets
+     - the same in ps
+   * - RTL, model, test cases, testbench
+     - the patched copy
+     - the same
+   * - netlist
+     - release 1.0's, changed by the functional ECO
+     - the patched copy synthesized at 909 ps
+   * - layout
+     - an ECO on release 1.0's database
+     - a new layout with release 1.0's floorplan scripts and its pins
+   * - outline, pins, pin order and sides, keep-out, layers
+     - release 1.0's
+     - the same
+   * - timing models
+     - ``views/chunk_wait``
+     - ``views/binner_1100``
+
+Every other target stands. One vertex per cycle and the first list write
+within 26 cycles are counted in cycles of the grade's clock. SLVT may take at
+most 28% of the cells. Standard-cell power at TT is measured at the grade's
+clock, with idle at most 15% and quarter rate at most 40% of full load. Static
+drop is at most 2% on each rail, with the SRAMs at 2.2 mW per 64x28 and 5.5 mW
+per 128x64, the stated figures scaled with the clock.
+
+Constraints of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is one set of mode constraints. ``constraints/binner.sdc`` takes the
+periods from the Tcl variables ``core_period`` and ``axi_period`` in ps, and
+sets 1,000 and 2,000 where they are not given. The grade gives 909 and 1,818
+in four places, each written once: synthesis (``SYNTH_SDC_VARS``), the layout
+(a generated wrapper ``build/binner_1100/binner.sdc`` that sets them and
+sources the constraints), the func mode of ``signoff/binner_1100.toml``
+(``vars``), and the scripts of the views, power and gate checks (``SDC_VARS``).
+Shift mode sets its own 10 ns. The grade's design description
+(``build/binner_1100/design.json``) is the patched copy's with both clocks at
+the grade's periods, so the testbench and the power workload run at 0.909 ns.
+
+The neighbours and the wire to L2 are no faster at the higher clock, so the
+port budgets stay in ps and every port path loses the whole 91 ps (182 ps on
+``axi_clk``) inside the block. The resets and scan ports keep their budgets in
+ps for the same reason.
+
+.. list-table:: Time left inside for port paths (period less budget less 30 ps)
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - release 1.1 (ps)
+     - grade (ps)
+   * - ``vtx_*``
+     - 400
+     - 570
+     - 479
+   * - ``fc_*``
+     - 450
+     - 520
+     - 429
+   * - ``lst_*``
+     - 500
+     - 470
+     - 379
+   * - ``s_axi_*``
+     - 900
+     - 1,070
+     - 888
+   * - ``rst_n``, ``scan_en``, ``scan_in[7:1]``, ``scan_out[7:1]``
+     - 500
+     - 470
+     - 379
+   * - ``axi_rst_n``
+     - 1,000
+     - 970
+     - 788
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 500
+     - 1,470
+     - 1,288
+
+What release 1.1 needs at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's own layout, read at 0.909 ns, misses at 252 of its 19,735 setup
+endpoints at SS. The table takes sign-off's slack of run 10 less 91 ps
+(``make grade-classes``). The classes are sorted by start and end point, the
+first match winning.
+
+.. include:: grade_classes.rst
+
+.. list-table:: Cause of each class and what it needs
+   :header-rows: 1
+
+   * - class
+     - cause
+     - need
+   * - tail SRAM read data
+     - The SRAM's clock-to-output (a typical view with 10% on top) leaves
+       about 500 ps for the merge into the write data, ``stored_word`` and the
+       hit queues, across the bank array.
+     - merge logic mapped for the shorter period, and the write-slot logic
+       kept between the bank columns
+   * - coverage
+     - ``shown_slot`` and the hit counts fan out to all eight lanes and their
+       edge compares.
+     - compares mapped for delay, and the queue head beside the lanes
+   * - triangle setup
+     - the adder trees after the two-stage multipliers (``partial_low`` and
+       ``partial_high`` from ``offset`` and ``factor``)
+     - adders mapped for delay, at LVT or SLVT
+   * - hit-queue issue
+     - ``issue_select`` chooses the read word, slot and pointers of a bank.
+     - as for the tail SRAM class
+   * - warp search
+     - the 32-way breakpoint compare into ``difference``
+     - adders mapped for delay
+   * - ports
+     - ``fc_valid`` to ``fc_ready`` keeps its 450 ps budget.
+     - the ready logic beside the east pins, with the whole 91 ps taken
+       from the block's share
+   * - other
+     - the increment of release 1.1's chunk-wait counter, placed by the ECO
+       in the room that release 1.0 left
+     - an increment mapped for the period, placed with the other counters
+
+Plan by cause
+~~~~~~~~~~~~~
+
+Every class is logic that synthesis mapped for 1,000 ps, and release 1.1's
+netlist met that with 3 ps to spare by synthesis' own estimate. The first
+measure is therefore synthesis of the patched copy at 909 ps, with the same
+script, libraries, late derate of 10% and register policy, rather than repair
+on release 1.1's database. Its estimate meets 909 ps with 1 ps to spare, for
+36,886 cells in 5,795.8 um2 against 35,587 cells in 5,661.0 um2 at 1,000 ps.
+The plan for each cause follows, and each measure after the first is taken
+only if a class still misses at placement or global route.
+
+Vt
+  Synthesis picks among LVT, RVT and SLVT, and gives the grade 13.5% SLVT
+  against 13.4% at 1,000 ps. The 28% limit leaves about 14 points, which go
+  first to the adders of triangle setup and the lane compares of coverage,
+  whose paths are the longest once the SRAM paths are mapped. The budget is
+  also one of leakage, because the idle ratio breaks before the count does
+  (design review G1). SLVT stays off the scan flops, the clock gates and the
+  tree buffers, and the cells moved to SLVT may add at most 0.2 mW of leakage
+  at TT. The idle ratio is measured by the power check on every layout of the
+  grade, against the 15% limit.
+
+Placement
+  Release 1.0's floorplan scripts place the macros, the keep-out and the bank
+  channels, and the timing-driven placer at a density of 0.62 pulls each
+  unit's logic towards its macros and pins, as before. The pins go back to the
+  places of ``views/binner.lef`` ahead of global placement, so the placer sees
+  exactly the release pins. If the write-slot paths miss after placement, the
+  next measure is a fence for the slot logic between the bank columns.
+
+Clock
+  The trees are built as for release 1.0. Useful skew is kept for a path that
+  can't be shortened, and then only on capture flops whose hold slack at FF
+  exceeds the skew by 10 ps on every data pin in both modes, the scan input
+  included (design review G2), because hold at FF is the grade's smallest
+  margin and the SRAM pins need 50 ps of hold. The scan chains are
+  regrouped along the grade's own tree before repair, as for release 1.0.
+
+Repair
+  The settings are release 1.0's, with a hold margin of 10 ps after the tree
+  and 5 ps for setup and hold in the timing ECO stage. Hold repair touches
+  only the ends below the margin, as in release 1.1's change, so the grade
+  carries no hold padding.
+
+Margins
+  The flow's last slack has been within 5 ps of sign-off's for setup and
+  0.5 ps for hold on release 1.0 and 1.1. The grade must sign off with setup
+  and hold at or above 0 at every corner, and the flow's margins of 5 ps cover
+  that difference. Hold inside a block read 4 to 6 ps worse in flat timing at a
+  top than alone, so the grade's hold at FF is reported for the top's budget.
+
+Grade as built
+~~~~~~~~~~~~~~
+
+The first measure closed every class (run 11, ``runs/run11_grade.rst``), so
+none of the later ones was taken: no Vt was forced, no fence or useful skew was
+added, and the repair settings are release 1.0's. The table of the section
+above gives each class's worst slack in the grade. The only change to release
+1.0's flow configuration is the pins, which ``flow/binner_1100.mk`` puts back
+at the places of ``views/binner.lef`` before global placement. Left to the pin
+placer, the first layout met setup by 25.4 ps but its abstract differed from
+the release's.
+
+.. list-table:: The grade at sign-off (run 11)
+   :header-rows: 1
+
+   * - figure
+     - grade
+     - release 1.1
+   * - setup at SS, worst path
+     - +17.8 ps, ``u_coverage.group_factor`` to ``u_coverage.row_step``
+     - +37.2 ps at 1.0 ns
+   * - hold at FF
+     - +8.5 ps
+     - +9.6 ps
+   * - synthesized and placed cells
+     - 36,886 and 42,495
+     - 35,587 and 39,644
+   * - cell area, utilisation after routing
+     - 6,958.5 um2, 59.0%
+     - 6,696.2 um2, 57.4%
+   * - SLVT share
+     - 11.4%
+     - 9.2%
+   * - clock latency, sign-off's figure
+     - 245.5 ps
+     - 225.3 ps
+   * - standard-cell power at TT, full load
+     - 12.698 mW
+     - 11.015 mW
+   * - quarter rate and idle, ratio to full load
+     - 0.364 and 0.136
+     - 0.355 and 0.123
+   * - static drop, worst rail
+     - 1.28% (SRAMs at the stated figures on top of Liberty's)
+     - 0.36% (Liberty's alone)
+   * - scan chains
+     - 87 and seven of 1,309 flops
+     - 87 and 1,304 to 1,337 flops
+
+The idle ratio keeps 1.4 points to its limit. Idle power is mostly the clock
+tree up to the gates and leakage, both of which grew with the extra cells and
+the faster clock, while full load grew by 15%.

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the figures written by the sign-off command's record
 option: those of ``binner`` from run 6 (run 9 wrote them again unchanged) and
-those of ``binner_chunk_wait`` from run 9. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -134,3 +134,14 @@ fill.
      - 0
      - 6,696 (1.0: 6,665)
      - ``run10_release11_check.rst``
+   * - 11
+     - commit 0317c09, working build; the 1,100 MHz grade
+     - grade to GDS at 0.909 ns, whole sign-off (FAIL on record alone, then
+       PASS with the record written), own checks
+     - +17.8
+     - 0
+     - +8.5
+     - 16 gcells, one track each
+     - 0
+     - 6,959
+     - ``run11_grade.rst``
