@@ -96,7 +96,10 @@ against release 1.0 stay within 2 ps.
 
 .. include:: model_changes_11.rst
 
-Status: see ``runs/run12_release12.rst``. The six-bin stream runs at 0.986
+Status: in run 12, ``make signoff`` gave SIGNOFF PASS for the grade (30
+checks passed, the record among them) and for releases 1.0 and 1.1, with every
+own check on all three layouts, and the release bars on the grade gave
+SIGNOFF PASS. The six-bin stream runs at 0.986
 vertex per cycle at the grade's clock, as in release 1.0, and stays open.
 
 Release 1.1

@@ -145,3 +145,15 @@ fill.
      - 0
      - 6,959
      - ``run11_grade.rst``
+   * - 12
+     - commit c25c8cc, clean clone; releases 1.0, 1.1 and 1.2
+     - all three to GDS, whole sign-off of each with the record compared
+       (PASS, PASS, PASS), own checks on each, record and release bars on
+       the grade (PASS, PASS)
+     - +17.8 (1.1: +37.2, 1.0: +40.1)
+     - 0
+     - +8.5 (1.0 and 1.1: +9.6)
+     - 16 gcells, one track each
+     - 0
+     - 6,959
+     - ``run12_release12.rst``
