@@ -79,7 +79,11 @@ port_budget $core_edge 500 {lst_valid lst_ready lst_data[*]}
 port_budget $axi_edge 900 {s_axi_*}
 
 # resets
-# Both resets are registered at their pins, so the outside gets half a period.
+# Both resets are registered at their pins, so inside they need only a short
+# wire and one register's setup. Their budgets are fixed in ps: half of each
+# clock's period at 1.0 GHz, where the block was first specified, kept at every
+# period so that the top times its reset tree once. At a shorter period the
+# outside takes more than half (specification, section Port budgets).
 port_budget $core_edge 500 rst_n
 port_budget $axi_edge 1000 axi_rst_n
 

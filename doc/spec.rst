@@ -784,7 +784,11 @@ A budget is the share of the period that lies outside the block. It counts from
 the mean clock arrival at the registers, and the minimum delay outside is 0. The
 time left inside is the period less the budget and the 30 ps setup uncertainty.
 The stream and AXI budgets are the targets set for the block. The resets are
-registered at their pins, so the outside takes half a period. Shift mode runs
+registered at their pins, so inside they need only a short wire and one
+register's setup; their budgets are half of each clock's period at 1.0 GHz,
+fixed in picoseconds from then on, so that the top times its reset tree once.
+At a shorter period, as in the 1,100 MHz grade (909 ps), the outside takes more
+than half and the register at the pin keeps what is left. Shift mode runs
 both clocks at 10 ns and keeps the same budgets in picoseconds.
 
 .. list-table::
