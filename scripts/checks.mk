@@ -83,6 +83,8 @@ POWER_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 POWER_SDC ?= constraints/func.sdc
 # the bench's clock, for an implementation at another period (+period_ns=)
 POWER_PLUSARGS ?=
+# limits of an implementation with a power target of its own (--max-cells RUN=MW)
+POWER_LIMITS ?=
 POWER_BENCH := $(BENCH_DIR)/binner_tb.sv $(wildcard $(BENCH_DIR)/*.svh) scripts/power_dump.sv
 
 $(POWER_DIR)/final.v: $(POWER_NETLIST) $(POWER_SPEF)
@@ -107,7 +109,7 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.vcd scripts/power_window.py
 	python3 scripts/power_window.py $* $(POWER_DIR)/$*.log $< > $@.part
 	mv $@.part $@
 
-$(POWER_DIR)/%.json: $(POWER_DIR)/%.window scripts/power.tcl $(POWER_SDC)
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.window scripts/power.tcl scripts/power_load.tcl $(POWER_SDC)
 	set -- $$(cat $<); \
 	POWER_NETLIST=$(POWER_DIR)/final.v POWER_SPEF=$(POWER_DIR)/final.spef POWER_SDC=$(POWER_SDC) \
 	POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=power_dump/bench/dut POWER_BEGIN=$$1 POWER_END=$$2 \
@@ -116,8 +118,21 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.window scripts/power.tcl $(POWER_SDC)
 
 .PRECIOUS: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window
 
+# the same runs instance by instance, with each cell's class in the clock
+# network (scripts/power_split.tcl), for the tables of the specification's
+# section Power-recovered part
+$(POWER_DIR)/%.tsv: $(POWER_DIR)/%.window scripts/power_split.tcl scripts/power_load.tcl $(POWER_SDC) | $(POWER_DIR)/%.json
+	set -- $$(cat $<); \
+	POWER_NETLIST=$(POWER_DIR)/final.v POWER_SPEF=$(POWER_DIR)/final.spef POWER_SDC=$(POWER_SDC) \
+	POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=power_dump/bench/dut POWER_BEGIN=$$1 POWER_END=$$2 \
+	POWER_OUT=$(POWER_DIR)/$* FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/power_split.tcl \
+	  > $(POWER_DIR)/$*.split.log 2>&1 || { tail -20 $(POWER_DIR)/$*.split.log; rm -f $@; exit 1; }
+
+.PHONY: power-split
+power-split: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).tsv)
+
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
-	python3 scripts/power_ratios.py $(POWER_DIR)
+	python3 scripts/power_ratios.py $(POWER_DIR) $(POWER_LIMITS)
 
 # enables of the clock gates, the table of the specification's section Clock
 # gating: fan-in of each ENA in the final netlist, with sign-off's slack there

@@ -156,6 +156,12 @@ eco-own-checks: $(ECO_STAMPS)/gds
 	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(ECO_SYNTH) \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_NETLIST=$(ECO_SYNTH) CHECK_AFTER=$(ECO_STAMPS)/gds
 
+# power of the change's layout by class, as the own power check runs it
+.PHONY: eco-power-split
+eco-power-split: $(ECO_STAMPS)/gds
+	$(ECO_VIEWS_MAKE) power-split CHECKS_DIR=$(ECO_DIR)/checks CHECKS_RESULTS=$(ECO_RESULTS) \
+	  CHECKS_DESIGN=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_SRC)/tb
+
 # pictures of the changed layout, its new cells highlighted: the whole block,
 # and the new cells with 12 um around them, without wires; the 640-pixel
 # copies are those of doc/images
