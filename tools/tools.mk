@@ -8,6 +8,9 @@ export OPENROAD_EXE
 # release 1.0, whose own layout was built without them
 ECO_HOLD_HOOK := $(abspath tools/eco_hold.tcl)
 
+# power-aware placement and repair of the power-recovered part
+POWER_TEST_HOOK := $(abspath tools/power_test.tcl)
+
 SYNTH_THREADS ?= 4
 EQ_THREADS ?= 4
 LANES ?=
