@@ -11,7 +11,7 @@ FLOW_NETLIST ?= build/synth/binner.v
 FLOW_SDC ?= constraints/binner.sdc
 FLOW_DIR ?= build/flow
 # flow configuration, its files and what else the stamps and the flow are given;
-# another implementation (scripts/grade.mk) sets these
+# another implementation (scripts/implementation.mk) sets these
 FLOW_CONFIG ?= flow/config.mk
 FLOW_MORE_INPUTS ?=
 FLOW_MORE_ARGS ?=
@@ -150,9 +150,9 @@ all: gds
 
 SIGNOFF_FLAGS ?=
 
-# release 1.0, the change after it and the speed grade, each with the
-# project's own checks
-signoff: all views eco-views grade-views
+# release 1.0, the change after it, the speed grade and the power-recovered
+# part, each with the project's own checks
+signoff: all views eco-views grade-views low-power-views
 	status=0; \
 	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -160,8 +160,11 @@ signoff: all views eco-views grade-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	signoff run signoff/binner_low_power.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory low-power-own-checks || status=1; \
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/implementation.mk
 include scripts/grade.mk

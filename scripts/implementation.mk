@@ -1,142 +1,155 @@
-# speed grade
-# A grade is release 1.1's function, the patched copy that scripts/eco.mk
-# makes, synthesized and laid out afresh at a shorter clock in a build folder of
-# its own. It runs the same flow, constraints and checks as release 1.0: only
-# the periods, the flow configuration that states what differs, and the
-# folders change (specification, section Speed grade of 1,100 MHz).
-GRADE ?= 1100
-GRADE_NAME := binner_$(GRADE)
-GRADE_DIR := build/$(GRADE_NAME)
-GRADE_CONFIG := flow/$(GRADE_NAME).mk
-GRADE_SIGNOFF := signoff/$(GRADE_NAME).toml
-# periods in ps, the Tcl variables that constraints/binner.sdc reads; the
-# sign-off configuration gives its func mode the same values
-GRADE_SDC_VARS := core_period 909 axi_period 1818
-# the same periods in ns, for the bench and the power runs
-GRADE_CLOCKS := clk=0.909 axi_clk=1.818
-GRADE_BENCH_PERIOD := +period_ns=0.909
+# implementations of release 1.1's function
+# An implementation is release 1.1's function, the patched copy that
+# scripts/eco.mk makes, synthesized and laid out afresh in a build folder of
+# its own: the 1,100 MHz grade (binner_1100) and the power-recovered part at
+# 1.0 GHz (binner_low_power). Each runs the same flow, constraints and checks
+# as release 1.0; only the periods, the flow configuration that states what
+# differs, and the folders change (specification, sections Speed grade of
+# 1,100 MHz and Power-recovered part). The rules below run for the one that
+# IMPL names: make grade-layout, for instance, is make impl-layout IMPL=1100.
+IMPLEMENTATIONS := 1100 low_power
 
-GRADE_SYNTH := $(GRADE_DIR)/synth/binner.v
-GRADE_SDC := $(GRADE_DIR)/binner.sdc
-GRADE_DESIGN := $(GRADE_DIR)/design.json
-GRADE_RESULTS := $(GRADE_DIR)/flow/results
-GRADE_STAMPS := $(GRADE_DIR)/flow/stamps
-GRADE_VIEWS := $(GRADE_DIR)/views
-GRADE_VIEWS_COMMITTED := views/$(GRADE_NAME)
+# periods in ps, the Tcl variables that constraints/binner.sdc reads (each
+# sign-off configuration gives its func mode the same values), the same in ns
+# for the bench and the power runs, and the bench's clock
+SDC_VARS.1100 := core_period 909 axi_period 1818
+CLOCKS.1100 := clk=0.909 axi_clk=1.818
+BENCH_PERIOD.1100 := +period_ns=0.909
+SDC_VARS.low_power := core_period 1000 axi_period 2000
+CLOCKS.low_power := clk=1.0 axi_clk=2.0
+BENCH_PERIOD.low_power :=
+# flow files that an implementation's configuration adds, and the limits of
+# the own power check beyond the ratios (scripts/power_ratios.py)
+MORE_INPUTS.1100 := flow/pins_release.tcl views/binner.lef
+MORE_INPUTS.low_power := flow/pins_release.tcl views/binner.lef flow/low_power_place.tcl flow/low_power_cts.tcl \
+  flow/power_test.tcl tools/power_test.tcl
+# what else the flow is given: the hold repair options of every implementation
+# after release 1.0, and the pricing of power
+MORE_ARGS.1100 := ECO_HOLD_TCL=$(ECO_HOLD_HOOK)
+MORE_ARGS.low_power := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK)
+POWER_LIMITS.1100 :=
+POWER_LIMITS.low_power := --max-cells workload=9.9 --max-cells idle=1.15
 
-.PHONY: grade-design grade-synth grade-layout grade-place grade-grt grade-early grade-check-floorplan \
-	grade-views grade-views-commit grade-abstract grade-own-checks grade-picture grade-signoff
+# the implementations' own targets
+grade-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=1100
 
-# design description: the patched copy's, at the grade's clocks
-grade-design: $(GRADE_DESIGN)
+low-power-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=low_power
 
-$(GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py scripts/grade.mk
+ifneq ($(filter $(IMPL),$(IMPLEMENTATIONS)),)
+IMPL_NAME := binner_$(IMPL)
+IMPL_DIR := build/$(IMPL_NAME)
+IMPL_CONFIG := flow/$(IMPL_NAME).mk
+IMPL_SIGNOFF := signoff/$(IMPL_NAME).toml
+IMPL_SDC_VARS := $(SDC_VARS.$(IMPL))
+IMPL_CLOCKS := $(CLOCKS.$(IMPL))
+IMPL_BENCH_PERIOD := $(BENCH_PERIOD.$(IMPL))
+IMPL_MORE_INPUTS := $(MORE_INPUTS.$(IMPL))
+IMPL_MORE_ARGS := $(MORE_ARGS.$(IMPL))
+IMPL_POWER_LIMITS := $(POWER_LIMITS.$(IMPL))
+
+IMPL_SYNTH := $(IMPL_DIR)/synth/binner.v
+IMPL_SDC := $(IMPL_DIR)/binner.sdc
+IMPL_DESIGN := $(IMPL_DIR)/design.json
+IMPL_RESULTS := $(IMPL_DIR)/flow/results
+IMPL_STAMPS := $(IMPL_DIR)/flow/stamps
+IMPL_VIEWS := $(IMPL_DIR)/views
+IMPL_VIEWS_COMMITTED := views/$(IMPL_NAME)
+
+.PHONY: impl-design impl-synth impl-layout impl-place impl-grt impl-early impl-check-floorplan \
+	impl-views impl-views-commit impl-abstract impl-own-checks impl-picture impl-signoff
+
+# design description: the patched copy's, at the implementation's clocks
+impl-design: $(IMPL_DESIGN)
+
+$(IMPL_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py scripts/implementation.mk
 	mkdir -p $(@D)
-	python3 scripts/grade_design.py $< $(GRADE_CONFIG) $(GRADE_CLOCKS) > $@.part
+	python3 scripts/grade_design.py $< $(IMPL_CONFIG) $(IMPL_CLOCKS) > $@.part
 	mv $@.part $@
 
 # the layout's constraints: the periods, then the one set of constraints
 # The file is rewritten only when its text changes, so that the stamps and
 # synthesis see a new date only for new periods.
-$(GRADE_SDC): constraints/binner.sdc scripts/grade.mk
+$(IMPL_SDC): constraints/binner.sdc scripts/implementation.mk
 	mkdir -p $(@D)
-	{ echo "# Generated by make (scripts/grade.mk): the periods of $(GRADE_NAME), then the block's constraints"; \
-	  printf 'set %s %s\n' $(GRADE_SDC_VARS); \
+	{ echo "# Generated by make (scripts/implementation.mk): the periods of $(IMPL_NAME), then the block's constraints"; \
+	  printf 'set %s %s\n' $(IMPL_SDC_VARS); \
 	  echo "source $(abspath constraints/binner.sdc)"; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# synthesis of the patched copy at the grade's clock
-grade-synth: $(GRADE_DIR)/synth.done
+# synthesis of the patched copy at the implementation's clock
+impl-synth: $(IMPL_DIR)/synth.done
 
-$(GRADE_DIR)/synth.done: $(ECO_SRC)/design.json $(GRADE_SDC) constraints/binner.sdc tools/synth.tcl
-	$(MAKE) --no-print-directory $(GRADE_SYNTH) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC_VARS="$(GRADE_SDC_VARS)" \
+$(IMPL_DIR)/synth.done: $(ECO_SRC)/design.json $(IMPL_SDC) constraints/binner.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory $(IMPL_SYNTH) SYNTH_DIR=$(IMPL_DIR)/synth SYNTH_SDC_VARS="$(IMPL_SDC_VARS)" \
 	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
 	touch $@
 
-# the flow in the grade's folder, with its configuration and the hold repair
-# options of every implementation after release 1.0
-GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	FLOW_DIR=$(GRADE_DIR)/flow FLOW_NETLIST=$(GRADE_SYNTH) FLOW_SDC=$(GRADE_SDC) \
-	FLOW_CONFIG=$(GRADE_CONFIG) FLOW_MORE_INPUTS="constraints/binner.sdc $(GRADE_CONFIG) flow/pins_release.tcl views/binner.lef" \
-	FLOW_MORE_ARGS="ECO_HOLD_TCL=$(ECO_HOLD_HOOK)" FLOW_SIGNOFF=$(GRADE_SIGNOFF) \
-	SDC_VARS="$(GRADE_SDC_VARS)"
+# the flow in the implementation's folder, with its configuration
+IMPL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	FLOW_DIR=$(IMPL_DIR)/flow FLOW_NETLIST=$(IMPL_SYNTH) FLOW_SDC=$(IMPL_SDC) \
+	FLOW_CONFIG=$(IMPL_CONFIG) FLOW_MORE_INPUTS="constraints/binner.sdc $(IMPL_CONFIG) $(IMPL_MORE_INPUTS)" \
+	FLOW_MORE_ARGS="$(IMPL_MORE_ARGS)" FLOW_SIGNOFF=$(IMPL_SIGNOFF) \
+	SDC_VARS="$(IMPL_SDC_VARS)"
 
-grade-layout: grade-synth $(GRADE_DESIGN)
-	$(GRADE_MAKE) all
+impl-layout: impl-synth $(IMPL_DESIGN)
+	$(IMPL_MAKE) all
 
-grade-place: grade-synth
-	$(GRADE_MAKE) place
+impl-place: impl-synth
+	$(IMPL_MAKE) place
 
-grade-grt: grade-synth
-	$(GRADE_MAKE) grt
+impl-grt: impl-synth
+	$(IMPL_MAKE) grt
 
-grade-early: grade-place $(GRADE_DESIGN)
-	$(GRADE_MAKE) early
+impl-early: impl-place $(IMPL_DESIGN)
+	$(IMPL_MAKE) early
 
-grade-check-floorplan: grade-place
-	$(GRADE_MAKE) check-floorplan CHECK_NETLIST=$(GRADE_RESULTS)/1_2_yosys.v
+impl-check-floorplan: impl-place
+	$(IMPL_MAKE) check-floorplan CHECK_NETLIST=$(IMPL_RESULTS)/1_2_yosys.v
 
 # views: the abstract must equal release 1.0's, and the timing models are
-# committed in a folder of the grade
-GRADE_VIEWS_MAKE = $(GRADE_MAKE) VIEWS_ODB=$(GRADE_RESULTS)/6_final.odb VIEWS_DIR=$(GRADE_VIEWS) \
-	VIEWS_CHECK_FROM=$(GRADE_VIEWS_COMMITTED) VIEWS_CHECK_LEF=views/binner.lef
+# committed in a folder of the implementation
+IMPL_VIEWS_MAKE = $(IMPL_MAKE) VIEWS_ODB=$(IMPL_RESULTS)/6_final.odb VIEWS_DIR=$(IMPL_VIEWS) \
+	VIEWS_CHECK_FROM=$(IMPL_VIEWS_COMMITTED) VIEWS_CHECK_LEF=views/binner.lef
 
-grade-views: grade-layout
-	$(GRADE_VIEWS_MAKE) views
-	$(MAKE) --no-print-directory grade-abstract
+impl-views: impl-layout
+	$(IMPL_VIEWS_MAKE) views
+	$(MAKE) --no-print-directory impl-abstract
 
-grade-abstract:
-	@if cmp -s $(GRADE_VIEWS)/binner.lef views/binner.lef; then \
-	  echo "PASS grade-abstract: $(GRADE_VIEWS)/binner.lef equals release 1.0's views/binner.lef"; \
+impl-abstract:
+	@if cmp -s $(IMPL_VIEWS)/binner.lef views/binner.lef; then \
+	  echo "PASS abstract of $(IMPL_NAME): $(IMPL_VIEWS)/binner.lef equals release 1.0's views/binner.lef"; \
 	else \
-	  diff views/binner.lef $(GRADE_VIEWS)/binner.lef | head -20; \
-	  echo "FAIL grade-abstract: the abstract of $(GRADE_NAME) differs from release 1.0's"; exit 1; \
+	  diff views/binner.lef $(IMPL_VIEWS)/binner.lef | head -20; \
+	  echo "FAIL abstract of $(IMPL_NAME): it differs from release 1.0's views/binner.lef"; exit 1; \
 	fi
 
-grade-views-commit: grade-views
-	mkdir -p $(GRADE_VIEWS_COMMITTED)
-	cp $(foreach corner,$(VIEWS_CORNERS),$(GRADE_VIEWS)/binner_$(corner).lib) $(GRADE_VIEWS_COMMITTED)/
+impl-views-commit: impl-views
+	mkdir -p $(IMPL_VIEWS_COMMITTED)
+	cp $(foreach corner,$(VIEWS_CORNERS),$(IMPL_VIEWS)/binner_$(corner).lib) $(IMPL_VIEWS_COMMITTED)/
 
-# own checks on the grade's layout, with the bench and power runs at its clock
-grade-own-checks: grade-layout $(GRADE_DESIGN)
-	$(GRADE_VIEWS_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) grade-abstract" \
-	  CHECKS_DIR=$(GRADE_DIR)/checks CHECKS_RESULTS=$(GRADE_RESULTS) CHECKS_DESIGN=$(GRADE_DESIGN) \
-	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(GRADE_SYNTH) POWER_PLUSARGS=$(GRADE_BENCH_PERIOD) \
-	  CHECK_DEF=$(GRADE_RESULTS)/6_final.def CHECK_NETLIST=$(GRADE_SYNTH) CHECK_AFTER=$(GRADE_STAMPS)/gds
+# own checks on the implementation's layout, with the bench and power runs at its clock
+impl-own-checks: impl-layout $(IMPL_DESIGN)
+	$(IMPL_VIEWS_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) impl-abstract" \
+	  CHECKS_DIR=$(IMPL_DIR)/checks CHECKS_RESULTS=$(IMPL_RESULTS) CHECKS_DESIGN=$(IMPL_DESIGN) \
+	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(IMPL_SYNTH) POWER_PLUSARGS=$(IMPL_BENCH_PERIOD) POWER_LIMITS="$(IMPL_POWER_LIMITS)" \
+	  CHECK_DEF=$(IMPL_RESULTS)/6_final.def CHECK_NETLIST=$(IMPL_SYNTH) CHECK_AFTER=$(IMPL_STAMPS)/gds
 
-# picture of the grade's layout; the 640-pixel copy is that of doc/images
-grade-picture: grade-layout
-	$(GRADE_MAKE) picture PICTURE_DEF=$(GRADE_RESULTS)/6_final.def
-	convert $(GRADE_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(GRADE_DIR)/flow/pictures/6_final_640.png
+# power of the implementation's layout by class, as the own power check runs it
+impl-power-split: impl-layout $(IMPL_DESIGN)
+	$(IMPL_VIEWS_MAKE) power-split CHECKS_DIR=$(IMPL_DIR)/checks CHECKS_RESULTS=$(IMPL_RESULTS) \
+	  CHECKS_DESIGN=$(IMPL_DESIGN) BENCH_DIR=$(ECO_SRC)/tb POWER_PLUSARGS=$(IMPL_BENCH_PERIOD)
 
-# sign-off of the grade alone
-grade-signoff: grade-views $(GRADE_DESIGN)
+# picture of the implementation's layout; the 640-pixel copy is that of doc/images
+impl-picture: impl-layout
+	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def
+	convert $(IMPL_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/6_final_640.png
+
+# sign-off of the implementation alone
+impl-signoff: impl-views $(IMPL_DESIGN)
 	status=0; \
-	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	signoff run $(IMPL_SIGNOFF) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory impl-own-checks || status=1; \
 	exit $$status
-
-# setup endpoints by class at SS, the table of the specification's section
-# What release 1.1 needs at 0.909 ns: release 1.1's sign-off read at the
-# grade's period, and the grade's (BEFORE_RUN and AFTER_RUN name the runs of the two folders)
-GRADE_CLASSES_BEFORE ?= build/signoff/binner_$(ECO)
-GRADE_CLASSES_AFTER ?= build/signoff/$(GRADE_NAME)
-GRADE_CLASSES_TABLE ?= doc/grade_classes.rst
-
-.PHONY: grade-classes
-grade-classes:
-	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "give BEFORE_RUN and AFTER_RUN, the runs of the two sign-off folders"; exit 1; }
-	python3 scripts/slack_classes.py \
-	  "release 1.1 ($(BEFORE_RUN), less 91 ps)=$(GRADE_CLASSES_BEFORE)/timing/func/SS/sta.tsv:91" \
-	  "grade ($(AFTER_RUN))=$(GRADE_CLASSES_AFTER)/timing/func/SS/sta.tsv:0" \
-	  --under 0 --title "Setup endpoints at SS below 0 ps, by class" > $(GRADE_CLASSES_TABLE).part
-	mv $(GRADE_CLASSES_TABLE).part $(GRADE_CLASSES_TABLE)
-
-# port timing of the grade's models against release 1.1's, and of release
-# 1.1's against 1.0's, for the release notes
-.PHONY: release-model-changes
-release-model-changes:
-	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views MODEL_CHANGES_TO=views/$(ECO) \
-	  MODEL_CHANGES_TITLE="Release 1.1 against release 1.0" MODEL_CHANGES_OUT=doc/model_changes_11.rst
-	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/$(ECO) MODEL_CHANGES_TO=$(GRADE_VIEWS_COMMITTED) \
-	  MODEL_CHANGES_TITLE="The 1,100 MHz grade against release 1.1" MODEL_CHANGES_OUT=doc/model_changes_12.rst
+endif

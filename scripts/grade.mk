@@ -1,0 +1,33 @@
+# the 1,100 MHz grade
+# Its rules are those of every implementation (scripts/implementation.mk,
+# make grade-layout and the like); here are the grade's names and the reports
+# that compare it with release 1.1.
+GRADE := 1100
+GRADE_NAME := binner_$(GRADE)
+GRADE_SIGNOFF := signoff/$(GRADE_NAME).toml
+GRADE_VIEWS_COMMITTED := views/$(GRADE_NAME)
+
+# setup endpoints by class at SS, the table of the specification's section
+# What release 1.1 needs at 0.909 ns: release 1.1's sign-off read at the
+# grade's period, and the grade's (BEFORE_RUN and AFTER_RUN name the runs of the two folders)
+GRADE_CLASSES_BEFORE ?= build/signoff/binner_$(ECO)
+GRADE_CLASSES_AFTER ?= build/signoff/$(GRADE_NAME)
+GRADE_CLASSES_TABLE ?= doc/grade_classes.rst
+
+.PHONY: grade-classes
+grade-classes:
+	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "give BEFORE_RUN and AFTER_RUN, the runs of the two sign-off folders"; exit 1; }
+	python3 scripts/slack_classes.py \
+	  "release 1.1 ($(BEFORE_RUN), less 91 ps)=$(GRADE_CLASSES_BEFORE)/timing/func/SS/sta.tsv:91" \
+	  "grade ($(AFTER_RUN))=$(GRADE_CLASSES_AFTER)/timing/func/SS/sta.tsv:0" \
+	  --under 0 --title "Setup endpoints at SS below 0 ps, by class" > $(GRADE_CLASSES_TABLE).part
+	mv $(GRADE_CLASSES_TABLE).part $(GRADE_CLASSES_TABLE)
+
+# port timing of the grade's models against release 1.1's, and of release
+# 1.1's against 1.0's, for the release notes
+.PHONY: release-model-changes
+release-model-changes:
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views MODEL_CHANGES_TO=views/$(ECO) \
+	  MODEL_CHANGES_TITLE="Release 1.1 against release 1.0" MODEL_CHANGES_OUT=doc/model_changes_11.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/$(ECO) MODEL_CHANGES_TO=$(GRADE_VIEWS_COMMITTED) \
+	  MODEL_CHANGES_TITLE="The 1,100 MHz grade against release 1.1" MODEL_CHANGES_OUT=doc/model_changes_12.rst
