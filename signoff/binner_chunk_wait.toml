@@ -86,8 +86,15 @@ built = "build/eco/chunk_wait/views/binner.lef"
 committed = "views/chunk_wait/binner_*.lib"
 built = "build/eco/chunk_wait/views/binner_*.lib"
 
+# Requirement 3 (Size) has the drop analysis assume 2 mW per 64x28 and 5 mW
+# per 128x64 at full rate, 44 mW for the ten. Those figures are added to what
+# the SRAMs' Liberty charges for each edge, so power and IR count every macro
+# at or above its stated figure, by Liberty's share on the workload
+# (specification, section Power grid; estimates).
 [power]
 workload = "test=workload"
+macro_mw.fakeram7_64x28 = 2.0
+macro_mw.fakeregfile_128x64 = 5.0
 
 [[coverage.exclude]]
 module = "csr"
