@@ -23,6 +23,17 @@ proc draw {picture_file} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # with PICTURE_CLOCK, only the clock nets, with the tree's buffers and the
+  # clock gates highlighted apart
+  if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Layers/M1" visible false
+    gui::set_display_controls "Layers/M2" visible false
+    select -type Inst -name "clkbuf*" -highlight 0
+    select -type Inst -name "sram_clock*" -highlight 0
+    select -type Inst -name "*u_icg" -highlight 1
+  }
   if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     foreach pattern $::env(PICTURE_HIGHLIGHT) {
       select -type Inst -name $pattern -highlight 0

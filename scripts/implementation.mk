@@ -26,7 +26,11 @@ MORE_INPUTS.low_power := flow/pins_release.tcl views/binner.lef flow/low_power_p
 # what else the flow is given: the hold repair options of every implementation
 # after release 1.0, and the pricing of power
 MORE_ARGS.1100 := ECO_HOLD_TCL=$(ECO_HOLD_HOOK)
-MORE_ARGS.low_power := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK)
+MORE_ARGS.low_power := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK) \
+  POWER_TEST_VCD=$(abspath build/binner_low_power/activity/workload.vcd)
+# a dump of the ports on the workload that the layout prices power by (below)
+ACTIVITY.1100 :=
+ACTIVITY.low_power := build/binner_low_power/activity/workload.vcd
 POWER_LIMITS.1100 :=
 POWER_LIMITS.low_power := --max-cells workload=9.9 --max-cells idle=1.15
 
@@ -47,6 +51,7 @@ IMPL_CLOCKS := $(CLOCKS.$(IMPL))
 IMPL_BENCH_PERIOD := $(BENCH_PERIOD.$(IMPL))
 IMPL_MORE_INPUTS := $(MORE_INPUTS.$(IMPL))
 IMPL_MORE_ARGS := $(MORE_ARGS.$(IMPL))
+IMPL_ACTIVITY := $(ACTIVITY.$(IMPL))
 IMPL_POWER_LIMITS := $(POWER_LIMITS.$(IMPL))
 
 IMPL_SYNTH := $(IMPL_DIR)/synth/binner.v
@@ -78,6 +83,23 @@ $(IMPL_SDC): constraints/binner.sdc scripts/implementation.mk
 	  echo "source $(abspath constraints/binner.sdc)"; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# activity of the ports on the workload
+# The bench runs test=workload on the patched copy's RTL at the implementation's
+# clock and dumps the block's top level, as the own power check does on the
+# netlist, from registers that start at 0; the dump passes only if the bench
+# does, assertions included. Its content is the same for
+# the same sources, so the layout's stamps see a new dump only for a new run.
+$(IMPL_DIR)/activity/workload.vcd: $(IMPL_DESIGN) scripts/bench_files.py scripts/power_dump.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 scripts/bench_files.py $< > $(@D)/files.f
+	$(GATE_SIM) $(@D)/obj power_dump --trace --trace-underscore --trace-depth 3 -f $(@D)/files.f scripts/power_dump.sv \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(@D)/obj/power_dump +test=workload $(IMPL_BENCH_PERIOD) +vcd=$@.part \
+	  > $(@D)/workload.log 2>&1 || { tail -20 $(@D)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/workload.log || { echo "FAIL activity: the bench fails on the RTL"; exit 1; }
+	mv $@.part $@
+
 # synthesis of the patched copy at the implementation's clock
 impl-synth: $(IMPL_DIR)/synth.done
 
@@ -89,17 +111,17 @@ $(IMPL_DIR)/synth.done: $(ECO_SRC)/design.json $(IMPL_SDC) constraints/binner.sd
 # the flow in the implementation's folder, with its configuration
 IMPL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	FLOW_DIR=$(IMPL_DIR)/flow FLOW_NETLIST=$(IMPL_SYNTH) FLOW_SDC=$(IMPL_SDC) \
-	FLOW_CONFIG=$(IMPL_CONFIG) FLOW_MORE_INPUTS="constraints/binner.sdc $(IMPL_CONFIG) $(IMPL_MORE_INPUTS)" \
+	FLOW_CONFIG=$(IMPL_CONFIG) FLOW_MORE_INPUTS="constraints/binner.sdc $(IMPL_CONFIG) $(IMPL_MORE_INPUTS) $(IMPL_ACTIVITY)" \
 	FLOW_MORE_ARGS="$(IMPL_MORE_ARGS)" FLOW_SIGNOFF=$(IMPL_SIGNOFF) \
 	SDC_VARS="$(IMPL_SDC_VARS)"
 
-impl-layout: impl-synth $(IMPL_DESIGN)
+impl-layout: impl-synth $(IMPL_DESIGN) $(IMPL_ACTIVITY)
 	$(IMPL_MAKE) all
 
-impl-place: impl-synth
+impl-place: impl-synth $(IMPL_ACTIVITY)
 	$(IMPL_MAKE) place
 
-impl-grt: impl-synth
+impl-grt: impl-synth $(IMPL_ACTIVITY)
 	$(IMPL_MAKE) grt
 
 impl-early: impl-place $(IMPL_DESIGN)
@@ -145,6 +167,11 @@ impl-power-split: impl-layout $(IMPL_DESIGN)
 impl-picture: impl-layout
 	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def
 	convert $(IMPL_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/6_final_640.png
+
+# the clock tree alone: clock nets, the tree's buffers and the clock gates
+impl-clock-picture: impl-layout
+	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def PICTURE_CLOCK=1 PICTURES=$(IMPL_DIR)/flow/pictures/clock
+	convert $(IMPL_DIR)/flow/pictures/clock/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/clock/6_final_640.png
 
 # sign-off of the implementation alone
 impl-signoff: impl-views $(IMPL_DESIGN)
