@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 placed=build/flow/results/3_place
 grade_placed=build/binner_1100/flow/results/3_place
+low_power_placed=build/binner_low_power/flow/results/3_place
 status_dir=build/ci
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
@@ -15,7 +16,15 @@ mkdir -p "$status_dir"
 step() {
   local name=$1
   shift
-  local start=$SECONDS
+  local # the power-recovered part's function is the patched copy's, whose bench the
+# eco group runs at 1.0 ns
+low_power_group() {
+  step low-power-place make low-power-place NUM_CORES=4
+  step low-power-floorplan make low-power-check-floorplan NUM_CORES=4
+  step low-power-early signoff run signoff/binner_low_power.toml --early $low_power_placed.def
+}
+
+start=$SECONDS
   echo "== $name"
   if "$@"; then
     echo pass > "$status_dir/$name.status"
@@ -30,6 +39,7 @@ bench_steps=(model bench-assertions bench-four-state eco-model)
 eco_steps=(eco-bench)
 layout_steps=(signoff-function place equivalence floorplan signoff-early)
 grade_steps=(grade-function grade-place grade-floorplan grade-early)
+low_power_steps=(low-power-place low-power-floorplan low-power-early)
 
 bench_group() {
   step model python3 model/test_model.py
@@ -58,24 +68,35 @@ grade_group() {
   step grade-early signoff run signoff/binner_1100.toml --early $grade_placed.def
 }
 
+# the power-recovered part's function is the patched copy's, whose bench the
+# eco group runs at 1.0 ns
+low_power_group() {
+  step low-power-place make low-power-place NUM_CORES=4
+  step low-power-floorplan make low-power-check-floorplan NUM_CORES=4
+  step low-power-early signoff run signoff/binner_low_power.toml --early $low_power_placed.def
+}
+
 start=$SECONDS
 
-# the patched copy is shared by the eco and grade groups, so it is made first
-make eco-src grade-design > "$status_dir/copy.log" 2>&1 || { cat "$status_dir/copy.log"; echo "ci: the patched copy was not made"; }
+# the patched copy is shared by the eco, grade and power-recovered groups, so
+# it is made first
+make eco-src grade-design low-power-design > "$status_dir/copy.log" 2>&1 || { cat "$status_dir/copy.log"; echo "ci: the patched copy was not made"; }
 
 pids=()
-for group in bench eco layout grade; do
+for group in bench eco layout grade low_power; do
   ${group}_group > "$status_dir/$group.log" 2>&1 &
   pids+=($!)
 done
 for pid in "${pids[@]}"; do
   wait "$pid"
 done
-cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log" "$status_dir/grade.log"
+cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log" "$status_dir/grade.log" \
+  "$status_dir/low_power.log"
 
 passed=0
 failed=0
-for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}" "${grade_steps[@]}"; do
+for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}" "${grade_steps[@]}" \
+  "${low_power_steps[@]}"; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else
