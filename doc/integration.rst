@@ -343,12 +343,16 @@ of run 5. The top's M9 must meet these stripes. Below them the grid runs on M8
 (horizontal), M7, M6 and M5 to the M1 and M2 rails.
 
 The specification's limit on static IR drop is 2% of the supply on each
-rail. In the sign-off of run 5 the block's own grid takes 0.34% on ``VDD``
-(2.41 mV) and 0.36% on ``VSS`` (2.54 mV, at ``u_warp_x.u_table.u_macro``),
-with ideal supplies on the M9 pins. That leaves 1.66% and 1.64% for the top's
-grid up to the block's pins.
-The drop is an estimate, because the SRAM power in it comes from their
-typical-only Liberty views.
+rail, with each SRAM at its stated figure (2 mW per 64x28 and 5 mW per 128x64
+at full rate). Sign-off adds these figures to the power that the SRAMs'
+Liberty charges on the workload (12.46 mW), so the macros count 56.46 mW,
+12.46 mW above the stated 44 mW. With ideal supplies on the M9 pins, the
+block's own grid then takes 1.06% on ``VDD`` (7.41 mV) and 1.17% on ``VSS``
+(8.16 mV) in releases 1.0 and 1.1 (sign-off of ``power`` and ``ir`` at commit
+131556f, run 13). That leaves 0.94% and 0.83% for the top's grid up to the
+block's pins. Before release 1.3 these notes gave 0.34% and 0.36%, reckoned
+on Liberty's SRAM power alone. The drop is an estimate, because the SRAM power
+in it comes from their typical-only Liberty views.
 
 Power
 -----
@@ -620,3 +624,30 @@ function. For the top it changes only the following (run 11,
 - Block power at TT at 1,100 MHz is 33.3, 10.8 and 3.0 mW at full load,
   quarter rate and idle (estimates), against 29.9, 9.7 and 2.6 mW for release
   1.1 at 1,000 MHz.
+
+Release 1.3
+-----------
+
+Release 1.3 is the power-recovered part ``binner_low_power`` (*DUGITE-BIN
+specification*, section Power-recovered part), with release 1.1's function at
+1.0 GHz. For the top it changes only the following (run 13,
+``runs/run13_low_power.rst``).
+
+- The abstract equals ``views/binner.lef``. The timing models are committed in
+  ``views/binner_low_power/`` and built by ``make low-power-views`` into
+  ``build/binner_low_power/views/`` with the GDS, netlist, parasitics and mode
+  constraints. Port timing moves by up to 92 ps against release 1.1
+  (*DUGITE-BIN release notes*, section Release 1.3), within every budget.
+- Sign-off reads the clock latency as 223.9 ps at SS. The mean arrivals at SS
+  are 218.0 ps for ``clk`` and 223.9 ps for ``axi_clk`` (125.8 and 128.2 ps at
+  FF). The clock-pin slew at TT is 52.5 ps, because the tree aims at 80 ps at
+  SS.
+- Hold at FF is +8.1 ps, on ``s_axi_wdata[12]`` into the AXI slave, and setup
+  at SS +30.7 ps. A top that reads hold 6 ps worse in flat timing keeps about
+  2 ps there.
+- The scan chains are the part's own: 87 flops on chain 0 and 1,309 on each of
+  chains 1 to 7. A full load takes 1,309 shift cycles, 13.09 us at 10 ns.
+- Block power at TT is 29.4, 9.4 and 2.5 mW at full load, quarter rate and
+  idle (estimates), with 10.58, 3.67 and 1.18 mW in the standard cells.
+- The drop with the SRAMs at their stated figures is 1.17% on the worst rail,
+  as for releases 1.0 and 1.1 (section Supplies).

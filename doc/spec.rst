@@ -1405,6 +1405,15 @@ brought ``axi_clk`` from 76.9 ps to 2.0 ps before ``clk`` at the slow corner. Si
 reads the mean arrivals as 220.4 ps for ``clk`` and 225.2 ps for ``axi_clk`` at
 SS, and 128.5 ps and 128.8 ps at FF.
 
+The two mean arrivals must lie within 10 ps of each other at SS in sign-off.
+The 1,100 MHz grade is the one known exception. Its delay buffers come in steps
+of about 24 ps, and sign-off reads 227.5 ps for ``clk`` and 245.5 ps for
+``axi_clk`` at SS, 18.0 ps apart (design review G7 and P2). The port budgets
+count from each clock's own mean arrival, and the crossings between the clocks
+keep 21.2 ps of hold at FF and 170.0 ps of setup at SS, so the grade stands as
+laid out. The power-recovered part meets the rule with 218.0 and 223.9 ps at
+SS (125.8 and 128.2 ps at FF).
+
 Scan
 ~~~~
 
@@ -1951,3 +1960,317 @@ the release's.
 The idle ratio keeps 1.4 points to its limit. Idle power is mostly the clock
 tree up to the gates and leakage, both of which grew with the extra cells and
 the faster clock, while full load grew by 15%.
+
+Power-recovered part
+--------------------
+
+The headset's thermal budget asks for a 1.0 GHz binner that draws less
+standard-cell power than release 1.1. The power-recovered part
+``binner_low_power`` is a third implementation of release 1.1's function, the
+patched copy of section Functional change with the same RTL, model, test cases
+and testbench. It is synthesized and laid out afresh at 1.0 ns in
+``build/binner_low_power``, drops into release 1.0's slot with an abstract equal
+to ``views/binner.lef``, and keeps every limit of ``binner``. Its limits are
+``signoff/binner_low_power.limits.toml``.
+
+.. list-table:: Power targets at TT, on the windows of the own power check
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - target
+   * - standard-cell power, full load
+     - 11.015 mW
+     - at most 9.9 mW
+   * - standard-cell power, idle
+     - 1.357 mW
+     - at most 1.15 mW
+   * - idle and quarter-rate ratio to full load
+     - 0.123 and 0.355
+     - at most 0.15 and 0.40
+
+Every other target of release 1.1 stands: 1.0 vertex per cycle, the first list
+write within 26 cycles, at most 28% of the cells in SLVT, the drop at most 2%
+with the SRAMs at their stated figures, the outline, the layers and the
+keep-out. Power recovery spends slack and never the margins carried to
+sign-off, which are setup of at least +5 ps at SS and hold of at least +6 ps
+at FF for every mode. The hold margin covers the 4 to 6 ps by which hold inside
+a block reads worse in flat timing at the top than alone. ``make
+low-power-own-checks`` holds the power targets (``scripts/power_ratios.py``
+with ``--max-cells``), and the sign-off configuration holds the margins and the
+first-write latency as goals.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-power-split`` runs the own power check's windows on release 1.1's
+layout again, instance by instance, and sorts every standard cell by its place
+in the clock network (``scripts/power_split.tcl``). The tree above the gates
+runs from the clock ports to the clock pins of the gates and of the registers
+that no gate stops. The trees below the gates run from the gates' outputs to
+their registers. A register is free if no gate stops its clock.
+
+.. list-table:: Release 1.1's standard-cell power by class at TT (mW)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - full load
+     - quarter rate
+     - idle
+   * - tree above the gates
+     - 94
+     - 0.792
+     - 0.792
+     - 0.792
+   * - clock gates
+     - 406
+     - 0.235
+     - 0.108
+     - 0.053
+   * - trees below the gates
+     - 461
+     - 1.022
+     - 0.262
+     - 0.002
+   * - registers, free
+     - 369
+     - 0.527
+     - 0.473
+     - 0.443
+   * - registers behind a gate
+     - 8,881
+     - 3.481
+     - 0.916
+     - 0.007
+   * - hold buffers
+     - 1,122
+     - 0.071
+     - 0.020
+     - 0.000
+   * - other logic
+     - 28,311
+     - 4.886
+     - 1.336
+     - 0.061
+   * - standard cells
+     - 39,644
+     - 11.015
+     - 3.907
+     - 1.357
+
+Idle is the tree above the gates (58%) and the free registers (33%), and
+neither depends on the workload. Full load is the registers behind gates
+(32%), whose clock pins are charged on every cycle in which their gate opens,
+and the other logic (44%). Of the other logic, 1,992 cells are buffers that
+timing repair put in, and they take 0.88 mW. Leakage of all standard cells is
+about 0.05 mW, so Vt is a lever for timing here and not for power.
+
+The free registers sit in ``u_bin_update`` (212, 0.258 mW at idle: the tail
+banks' look-ahead and stored bits, the sweep counters of the command
+sequencer, the list queue's pointers and write selects), ``u_csr`` (37),
+``u_tri_setup`` (27), ``u_tri_queue`` (20), the two warp units (15 each),
+``u_coverage`` (14), ``u_vtx_in`` (10), ``u_axi_slave`` (9) and the reset
+pipes (10). Each takes about 1.2 uW at idle. Behind the gates, the registers of
+``u_tri_setup`` (0.828 mW), ``u_bin_update`` (0.801 mW) and ``u_coverage``
+(0.696 mW) take most at full load. The netlist is flat, so the other logic
+is not split by unit.
+
+The tree above the gates drives 406 gate clock pins of 2.19 fF, four and a
+half times a register's 0.48 fF, and the clock pins of the free registers.
+Its buffers' own power is about 40% of it. The clock-pin energy of the RVT
+registers and gates is almost flat with slew: 0.72 fJ per cycle for
+``SDFHx1_ASAP7_75t_R`` from 10 to 80 ps, 0.75 fJ at 160 ps, against 0.76 to
+0.97 fJ for the LVT register and 0.82 to 1.51 fJ for the SLVT one. Of the
+9,250 registers, 8,668 are RVT.
+
+Plan by cause
+~~~~~~~~~~~~~
+
+Each measure is judged by the own power check and a split of a full layout
+(the power needs extracted wires), with the flow's timing after routing, before
+it is taken.
+
+Clock tree slew
+  The platform paces the leaves at 37.5 ps of slew. Because the RVT clock pins
+  take the same energy up to 80 ps, the tree can aim at 80 ps with fewer and
+  smaller buffers. Sign-off allows 60 ps at TT. Estimate: 0.2 mW off the tree
+  above the gates at every load, 0.1 mW off the trees below at full load.
+  Cost: a slower clock edge at the registers adds a few ps of clock-to-Q and
+  setup time, and skew grows.
+
+Registers lined up for their clock, power priced in placement and repair
+  The layout tool can price power in global placement, repair and the clock
+  tree, from a test that it plays through the netlist, and then places each
+  gate's registers together. The test is the bench's workload on the RTL,
+  dumped at the block's ports. Estimate: 0.2 to 0.3 mW off the trees below
+  the gates and the logic. Cost: area for power at 3% for 1%, and period,
+  which the price of period (twice that of power) holds.
+
+Hold repair below the margin only
+  Release 1.0's layout still carries the hold padding of its timing ECO stage.
+  A fresh layout with the ECO stage's repair limited to ends below the margin,
+  as in release 1.1's change and the grade, carries none. Estimate: 0.02 to
+  0.03 mW, since the hold buffers sit on paths that seldom toggle. Cost: none
+  beyond release 1.1's 5 ps hold margin in the ECO stage.
+
+Synthesis with a price on power
+  Synthesis can price switching and infer clock gates from register enables
+  (a test of 130 inferred gates over 1,084 register bits). Estimate: 0.1 mW
+  off the free registers. Cost: 130 more gate clock pins on the tree above the
+  gates, combinational enables that section Clock gating allows only as listed
+  exceptions, and the gates' test enables tied low, which layout would have to
+  put on ``scan_en``.
+
+Power recovery by downsizing
+  ``repair_timing -recover_power`` gives spare setup slack to area and power.
+  Estimate: up to 0.2 mW off the other logic. Cost: the slack it gives away,
+  and Vt swaps, which the tool picks for leakage.
+
+Placement density
+  A placement density of 0.72 in place of 0.62 shortens the wires of the
+  other logic. Estimate: 0.1 mW. Cost: crowding near the SRAM channels, and a
+  longer tree above the gates where the registers pack.
+
+The clock network's routing rule (double spacing on every level of the tree),
+a tree without ``BUFx12_ASAP7_75t_L`` and one without ``BUFx4_ASAP7_75t_L`` are
+weighed in the same way. None of the measures touches the registers' own clock
+pins, which are 37% of full load and nearly all of the free registers' idle
+power: only the RTL can stop those clocks.
+
+Measures as tried
+~~~~~~~~~~~~~~~~~
+
+Run 13 (``runs/run13_low_power.rst``) laid out the part's netlist, the patched
+copy synthesized at 1,000 ps, once for each setting, each time to the GDS with
+the own power check. A fresh layout with release 1.0's settings and hold repair
+below the margin only came to 11.138 mW at full load and 1.513 mW at idle,
+above release 1.1, because its tree above the gates took 0.942 mW against
+0.792 mW. The three measures below were taken in turn, each from the causes
+above.
+
+.. list-table:: Standard-cell power at TT by measure (mW, run 13)
+   :header-rows: 1
+
+   * - layout
+     - full load
+     - quarter rate
+     - idle
+     - tree above the gates
+   * - release 1.1
+     - 11.015
+     - 3.907
+     - 1.357
+     - 0.792
+   * - fresh layout, release 1.0's settings
+     - 11.138
+     - 4.058
+     - 1.513
+     - 0.942
+   * - 1: leaves at 60 ps of slew
+     - 10.802
+     - 3.794
+     - 1.275
+     - 0.714
+   * - 1: leaves at 80 ps of slew
+     - 10.795
+     - 3.781
+     - 1.260
+     - 0.691
+   * - 2: synthesis with a price on power, leaves at 60 ps
+     - 10.719
+     - 3.760
+     - 1.256
+     - 0.718
+   * - 3: power priced on random inputs, leaves at 80 ps
+     - 10.631
+     - 3.726
+     - 1.232
+     - 0.697
+   * - 3: power priced on the workload, leaves at 80 ps (as built)
+     - 10.577
+     - 3.671
+     - 1.178
+     - 0.656
+
+The second measure inferred 130 clock gates over 1,084 register bits, which
+took 0.10 mW off the free registers at idle. The new gates and the logic they
+leave cost most of it back, and their combinational enables and tied test
+enables would have needed exceptions to section Clock gating and a change to
+the scan flow, so it was not kept. Downsizing with spare slack made things
+worse (11.249 mW at full load with a density of 0.70), because the repair
+spent most of its moves on Vt swaps for leakage and the tree above the gates
+grew. A double-spaced rule on every level of the tree changed nothing. Trees
+without ``BUFx12_ASAP7_75t_L`` or without ``BUFx4_ASAP7_75t_L``, a density of
+0.72, leaves at 100 ps, and a price of power of 5% of area each cost power
+against the setting kept. Global placement without timing stopped at the tree, where the
+scan chains no longer ended at their scan-out buffers (FLW-0960); that was not
+followed further.
+
+Part as built
+~~~~~~~~~~~~~
+
+``flow/binner_low_power.mk`` states what differs from release 1.0's flow: the
+release abstract's pins, the tree's leaves at 80 ps of slew, and the pricing of
+power in global placement, repair after placement, the clock tree and global
+routing, from the workload's dump of the ports on the RTL. Hold repair in the
+ECO stage touches only the ends below the margin. The synthesis is release
+1.1's at 1,000 ps.
+
+.. list-table:: The part at sign-off (run 13)
+   :header-rows: 1
+
+   * - figure
+     - power-recovered part
+     - release 1.1
+   * - setup at SS
+     - +30.7 ps
+     - +37.2 ps
+   * - hold at FF
+     - +8.1 ps
+     - +9.6 ps
+   * - synthesized and placed cells
+     - 35,587 and 40,328
+     - 35,587 and 39,644
+   * - cell area, utilisation
+     - 6,714.1 um2, 57.5%
+     - 6,696.2 um2, 57.4%
+   * - clock latency, clock-pin slew at TT
+     - 223.9 ps, 52.5 ps
+     - 225.3 ps
+   * - mean arrivals of ``clk`` and ``axi_clk`` at SS
+     - 218.0 and 223.9 ps
+     - within 3.8 ps
+   * - SLVT share
+     - 3.4%
+     - 9.2%
+   * - standard-cell power at TT, full load, quarter rate, idle
+     - 10.577, 3.671 and 1.178 mW
+     - 11.015, 3.907 and 1.357 mW
+   * - idle and quarter ratios
+     - 0.111 and 0.347
+     - 0.123 and 0.355
+   * - static drop, worst rail
+     - 1.17%
+     - 1.17%
+
+Idle power fell by 13.2% and full load by 4.0%, so both power targets are
+missed, idle by 0.028 mW and full load by 0.68 mW, and both stand in
+``signoff/pending``. Of the idle power, 0.443 mW is the 369 free registers and
+0.656 mW the tree above the gates, which must reach the 406 gates' clock
+pins at every cycle.
+Of full load, 3.98 mW is registers. No layout measure reaches the registers'
+own clock pins.
+
+The RTL change that would reach both targets is to gate the free registers.
+The 212 in ``u_bin_update`` hold the tail banks' look-ahead state, the sweep
+counters of the command sequencer and the list queue's pointers, all of which
+stand still whenever the sequencer is idle and no bank is busy. A gate for
+each group, enabled by the unit's busy state from a flop, would take about
+0.23 mW off idle (0.258 mW less the new gates' 0.03 mW), giving about
+0.95 mW. The same gates take about 0.2 mW off full load, where the sweep
+counters and flush state are still. The rest of full load, about 0.5 mW, needs
+field enables in the pipeline registers of ``u_tri_setup`` (0.83 mW) and
+``u_coverage`` (0.70 mW), so that registers whose value does not change with
+the next triangle keep their clock still. These are estimates from run 13's
+split and have not been built.

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the figures written by the sign-off command's record
 option: those of ``binner`` from run 6 (run 9 wrote them again unchanged) and
-those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11, with those of every configuration written again by the release run of release 1.3. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -157,3 +157,16 @@ fill.
      - 0
      - 6,959
      - ``run12_release12.rst``
+   * - 13
+     - commits 0a5fec4 and 131556f, working build; the power-recovered part
+     - trial layouts to GDS with the own power check and split, the part to
+       GDS with whole sign-off (FAIL on record alone), own checks
+       (``check-power`` fails on both power targets); power and drop of
+       releases 1.0 and 1.1 with the stated SRAM figures
+     - +30.7
+     - 0
+     - +8.1
+     - 4 gcells, one track each
+     - 0
+     - 6,714
+     - ``run13_low_power.rst``

@@ -23,11 +23,13 @@ grade-classes:
 	  --under 0 --title "Setup endpoints at SS below 0 ps, by class" > $(GRADE_CLASSES_TABLE).part
 	mv $(GRADE_CLASSES_TABLE).part $(GRADE_CLASSES_TABLE)
 
-# port timing of the grade's models against release 1.1's, and of release
-# 1.1's against 1.0's, for the release notes
+# port timing of the grade's and the power-recovered part's models against
+# release 1.1's, and of release 1.1's against 1.0's, for the release notes
 .PHONY: release-model-changes
 release-model-changes:
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views MODEL_CHANGES_TO=views/$(ECO) \
 	  MODEL_CHANGES_TITLE="Release 1.1 against release 1.0" MODEL_CHANGES_OUT=doc/model_changes_11.rst
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/$(ECO) MODEL_CHANGES_TO=$(GRADE_VIEWS_COMMITTED) \
 	  MODEL_CHANGES_TITLE="The 1,100 MHz grade against release 1.1" MODEL_CHANGES_OUT=doc/model_changes_12.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/$(ECO) MODEL_CHANGES_TO=views/binner_low_power \
+	  MODEL_CHANGES_TITLE="The power-recovered part against release 1.1" MODEL_CHANGES_OUT=doc/model_changes_13.rst
