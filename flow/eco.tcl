@@ -13,8 +13,13 @@ set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 # sign-off. Paths from ports can differ by a few ps either way, because the
 # flow picks the reference register of the port budgets for both corners at
 # once and sign-off for each corner alone.
+# An implementation that carries a hold margin to sign-off raises the hold
+# margin here to that plus the port paths' few ps (ECO_HOLD_MARGIN).
 set setup_margin 5
 set hold_margin 5
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # ASAP7 has one set of extraction rules, so one extraction serves both corners.
 # It is read into each corner by itself, because one read for all corners left
