@@ -6,7 +6,10 @@ with the kit's LEF and Liberty files for figures. No flow or simulation was run
 for the review. A second reading of the plan added cases S1 to S5. A reading of
 the signed-off block before hand-off (run 3) added S6 and C1 to C6, and the
 release review added C7. A reading of the speed grade's plan, against the
-grade's first layout and sign-off, added G1 to G9. Each row gives the
+grade's first layout and sign-off, added G1 to G9. A reading of release 1.2 added P1 to P3, and a
+reading of the power-recovered part's plan, against its layout and sign-off,
+added L1 to L10, with the figures of the part's first layout (run 13), before
+L3 was closed. Each row gives the
 failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -115,9 +118,12 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - The SRAM Liberty already charges 1.345 pJ per clock edge, and a stated
        macro power on top would give about 92 mW against the stated 44 mW.
      - medium
-     - The limits state no macro power. IR runs on Liberty's 48.4 mW, an
-       estimate at or above the stated figures.
-     - Sign-off ``ir`` figures in the run record
+     - Corrected in release 1.3 (P1). The argument held only for ungated SRAM
+       clocks. Since closure gates them, Liberty charges the ten macros
+       12.46 mW on the workload, about a quarter of the stated 44 mW. Every
+       configuration now adds the stated figures to Liberty's share, so the
+       drop counts each SRAM at or above its figure.
+     - Sign-off ``power`` and ``ir`` figures in the run record
    * - R12 setup multiplies
      - A 17 x 17 multiply with flop overhead, uncertainty and derates needs
        about 1.16 ns in LVT at SS.
@@ -397,6 +403,130 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        grade yet.
      - sign-off ``slack``, ``bench`` and ``goals`` of the grade's first
        sign-off
+   * - P1 drop below the stated SRAM figures
+     - Releases 1.0 and 1.1 reckoned the drop on Liberty's SRAM power alone,
+       which the SRAM clock gates brought to 12.46 mW on the workload against
+       the stated 44 mW. Their sign-off configurations stated no macro power,
+       and the integration notes gave the top 1.66% and 1.64% on that basis.
+     - high
+     - Closed. ``signoff/binner.toml`` and ``binner_chunk_wait.toml`` add
+       2 mW per 64x28 and 5 mW per 128x64 to Liberty's share, as the grade
+       does at its clock, so each SRAM counts at or above its figure (the
+       macros at 56.46 mW, 12.46 mW above the stated figures). The drop of
+       both releases is 1.06% on ``VDD`` and 1.17% on ``VSS``, which leaves
+       the top 0.94% and 0.83%. R11 and the integration notes say so.
+     - sign-off ``power`` and ``ir`` of ``binner`` and ``binner_chunk_wait``
+       (run 13, and the release run with ``--record``)
+   * - P2 the grade's clocks 18 ps apart
+     - Section Clock trees asks for the mean arrivals of ``clk`` and
+       ``axi_clk`` within 10 ps. The grade's sign-off reads them 18.0 ps
+       apart at SS (G7), and the row let that stand without the rule saying
+       so.
+     - low
+     - Closed. The section keeps the rule and names the grade as its one
+       known exception, with the crossings' 21.2 ps of hold at FF and
+       170.0 ps of setup at SS. The power-recovered part meets the rule
+       (5.9 ps at SS, 2.4 ps at FF), so no finer delay step was needed there.
+       The grade's layout is not rebuilt.
+     - sign-off ``clocks`` of ``binner_low_power`` (run 13); G7's figures
+   * - P3 stale reason for the reset budgets
+     - ``constraints/binner.sdc`` said the resets get half a period outside,
+       which is more than half at the grade's 909 ps.
+     - low
+     - Closed. The comment and section Port budgets say that the budgets are
+       half of each clock's period at 1.0 GHz, fixed in ps so that the top
+       times its reset tree once. Only a comment changed, so every netlist
+       and layout is the same.
+     - DEF digests of releases 1.0 and 1.1 and the grade in the release run
+   * - L1 power targets out of reach
+     - On the first layout of the part, standard-cell power at TT was
+       10.577 mW at full load and 1.178 mW at idle, against 9.9 and 1.15 mW.
+       The measures taken gave 0.438 mW of the 1.115 mW needed, and all six
+       of the plan's measures come to 0.92 to 1.03 mW at their own estimates,
+       short of the need. The other logic (46% of full load) did not move.
+     - high
+     - Open, listed in ``signoff/pending``. Run 13 also laid out the three
+       measures that were not kept (synthesis with a price on power,
+       downsizing with spare slack, density 0.72), and none reached the
+       targets. The specification names the RTL change that would: gates for
+       the free registers and field enables in the pipeline registers.
+     - own ``check-power`` with ``--max-cells``, ``make power-split``
+   * - L2 ratios as full load falls
+     - Idle and quarter rate fell more than full load, to 0.111 and 0.347.
+       With full load at 9.9 mW they would be 0.119 and 0.371, and the
+       quarter ratio reaches 0.40 only at 9.18 mW.
+     - low
+     - None.
+     - own ``check-power``
+   * - L3 hold margin of the timing ECO stage
+     - The part carries +6 ps of hold at FF to sign-off as a goal, but the
+       ECO stage repairs only below 5 ps. It read +6.13 ps and passed the
+       database through, so a layout reading 5 to 6 ps there would be left
+       as it is, and port paths can read a few ps worse in sign-off.
+     - medium
+     - Closed. The part's flow configuration sets ``ECO_HOLD_MARGIN`` to
+       8 ps, which ``flow/eco.tcl`` takes in place of 5. Every other
+       implementation keeps 5 ps.
+     - sign-off ``slack`` and ``goals`` of the part, FLW-0960 in the ECO
+       stage's log
+   * - L4 hold at FF after the new tree
+     - Worst hold fell from 9.6 to 8.1 ps and the ends under 15 ps rose from
+       74 to 112, most of them SI pins (65 to 101). SRAM pins keep 19.8 ps
+       beyond their 50 ps, register D pins 15.5 ps, gate enables 69.9 ps.
+     - low
+     - None beyond L3.
+     - sign-off ``slack``, func and shift at FF
+   * - L5 hold on port inputs
+     - Port inputs became the worst hold ends: ``s_axi_wdata`` 8.1 ps,
+       ``scan_in[5]`` 9.2 ps, ``vtx_valid`` 12.7 ps, ``rst_n`` 17.6 ps, each
+       5 to 18 ps less than in release 1.1. Port setup keeps 64.5 ps or more.
+     - medium
+     - The integration notes give the top the part's hold at FF and what it
+       keeps with a flat reading 6 ps worse. L3's margin covers these ends in
+       the flow.
+     - sign-off ``slack`` of the part
+   * - L6 scan shift on the new tree
+     - After regrouping, 723 leaf changes remain along the chains. Shift at
+       FF keeps at least 10.5 ps between neighbours on different leaves and
+       9.7 ps on one leaf. Repair after the tree and after global routing
+       added 267 and 332 hold buffers.
+     - low
+     - None.
+     - sign-off ``slack`` (shift at FF), own ``check-scan``
+   * - L7 leaf slew against the 60 ps limit at TT
+     - With leaves aimed at 80 ps at SS, sign-off read 52.5 ps at TT. TT slew
+       at the registers runs 0.645 to 0.790 of SS slew, so a leaf that
+       reached its aim would read up to 63 ps.
+     - medium
+     - Kept at 80 ps. A layout with the leaves aimed at 75 ps (at most
+       59.3 ps at TT by the same ratios) took 0.14 mW more in the tree above
+       the gates, 1.327 mW at idle in all (run 13). Sign-off's ``clocks``
+       holds the 60 ps limit on every layout, and the part as built reads
+       52.5 ps.
+     - sign-off ``clocks`` (slew at TT) of the part
+   * - L8 ``axi_clk`` balance and the crossings
+     - The ``axi_clk`` tree came out at 67.5 to 83.5 ps before its delay, so
+       seven delay buffers went in at its port. Sign-off reads the clocks
+       5.9 ps apart at SS and 2.3 ps at FF. Hold at FF from ``clk`` into
+       ``axi_clk`` fell from 28.5 to 15.5 ps, and setup at SS keeps
+       160.5 ps.
+     - low
+     - None. The rule of section Clock trees holds.
+     - sign-off ``clocks`` and ``slack`` of the part
+   * - L9 drop
+     - The drop is 1.165% on ``VSS`` and 1.058% on ``VDD``, as in release
+       1.1, because the SRAMs at their stated figures dominate the load.
+     - low
+     - None.
+     - sign-off ``power`` and ``ir`` of the part
+   * - L10 what the measures cost
+     - Cell area rose 0.3% for 4.0% less cell power. SLVT fell to 1.3% of
+       cells. Clock buffers fell from 544 to 313 and hold buffers from 1,122
+       to 599. Setup fell from +37.2 to +30.7 ps, and the flow read setup
+       5.8 ps worse than sign-off.
+     - low
+     - None.
+     - sign-off ``slack`` and ``goals``, the flow's final report
 
 Assertion faults
 ----------------

@@ -2203,7 +2203,10 @@ spent most of its moves on Vt swaps for leakage and the tree above the gates
 grew. A double-spaced rule on every level of the tree changed nothing. Trees
 without ``BUFx12_ASAP7_75t_L`` or without ``BUFx4_ASAP7_75t_L``, a density of
 0.72, leaves at 100 ps, and a price of power of 5% of area each cost power
-against the setting kept. Global placement without timing stopped at the tree, where the
+against the setting kept. With everything else as built, leaves aimed at
+75 ps, which would keep a leaf that reaches its aim under 60 ps at TT, gave a
+tree above the gates of 0.797 mW and 1.327 mW at idle, so the aim stays at
+80 ps and sign-off's limit is held by its ``clocks`` check (design review L7). Global placement without timing stopped at the tree, where the
 scan chains no longer ended at their scan-out buffers (FLW-0960); that was not
 followed further.
 
@@ -2214,8 +2217,10 @@ Part as built
 release abstract's pins, the tree's leaves at 80 ps of slew, and the pricing of
 power in global placement, repair after placement, the clock tree and global
 routing, from the workload's dump of the ports on the RTL. Hold repair in the
-ECO stage touches only the ends below the margin. The synthesis is release
-1.1's at 1,000 ps.
+timing ECO stage touches only the ends below its margin, which is 8 ps for
+this part (5 ps elsewhere), so that sign-off keeps the 6 ps that the part
+carries there (design review L3). The synthesis is release 1.1's at
+1,000 ps.
 
 .. list-table:: The part at sign-off (run 13)
    :header-rows: 1
@@ -2230,7 +2235,7 @@ ECO stage touches only the ends below the margin. The synthesis is release
      - +8.1 ps
      - +9.6 ps
    * - synthesized and placed cells
-     - 35,587 and 40,328
+     - 35,587 and 40,329
      - 35,587 and 39,644
    * - cell area, utilisation
      - 6,714.1 um2, 57.5%
@@ -2242,7 +2247,7 @@ ECO stage touches only the ends below the margin. The synthesis is release
      - 218.0 and 223.9 ps
      - within 3.8 ps
    * - SLVT share
-     - 3.4%
+     - 1.3%
      - 9.2%
    * - standard-cell power at TT, full load, quarter rate, idle
      - 10.577, 3.671 and 1.178 mW

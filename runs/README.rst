@@ -158,7 +158,7 @@ fill.
      - 6,959
      - ``run12_release12.rst``
    * - 13
-     - commits 0a5fec4 and 131556f, working build; the power-recovered part
+     - commits 0a5fec4 to 5010771, working build; the power-recovered part
      - trial layouts to GDS with the own power check and split, the part to
        GDS with whole sign-off (FAIL on record alone), own checks
        (``check-power`` fails on both power targets); power and drop of
