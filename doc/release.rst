@@ -1,6 +1,140 @@
 DUGITE-BIN release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the power-recovered part ``binner_low_power`` (*DUGITE-BIN
+specification*, section Power-recovered part): release 1.1's function,
+synthesized and laid out afresh at 1.0 GHz with less standard-cell power.
+Releases 1.0, 1.1 and 1.2 are unchanged and are rebuilt by the same ``make``.
+Their sign-off now counts each SRAM at or above its stated figure, which
+raises their reckoned drop (design review P1). The part's figures come from
+run 13 (``runs/run13_low_power.rst``), and run 14
+(``runs/run14_release13.rst``), a clean checkout, gave the release's
+verdicts.
+
+The part drops into release 1.0's slot. Its abstract equals
+``views/binner.lef`` byte for byte (``make low-power-abstract``), so pins, pin
+order, outline, keep-out and supply pins are as before. The top swaps these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - file
+     - built by
+   * - timing models at SS, TT and FF
+     - ``build/binner_low_power/views/binner_slow.lib``, ``binner_typical.lib``,
+       ``binner_fast.lib``, committed under ``views/binner_low_power/``
+     - ``make low-power-views``, ``make low-power-views-commit``
+   * - GDS, merged
+     - ``build/binner_low_power/views/binner.gds``
+     - ``make low-power-views``
+   * - final netlist
+     - ``build/binner_low_power/views/binner.v``
+     - ``make low-power-views``
+   * - parasitics of each corner
+     - ``build/binner_low_power/views/binner_slow.spef``,
+       ``binner_typical.spef``, ``binner_fast.spef``
+     - ``make low-power-views``
+   * - constraints of each mode
+     - ``build/binner_low_power/views/binner_func.sdc``, ``binner_shift.sdc``
+     - ``make low-power-views``
+   * - check of the models and the abstract against the part's layout
+     - ``build/binner_low_power/checks/``
+     - ``make low-power-own-checks``
+   * - sign-off of the part
+     - ``build/signoff/binner_low_power/report.json``
+     - ``make signoff``
+   * - layout and clock tree pictures
+     - ``doc/images/binner_low_power.png``, ``binner_low_power_clock.png``
+     - ``make low-power-picture``, ``make low-power-clock-picture``
+
+The scan chains are the part's own: chain 0 has 87 flops and chains 1 to 7
+have 1,309 each, so a full load takes 1,309 shift cycles. Every chain is odd
+and returns its input inverted. The clock latency that sign-off reads at SS is
+223.9 ps against release 1.1's 225.3 ps, and the clock-pin slew at TT is
+52.5 ps, because the tree's leaves aim at 80 ps of slew at SS.
+
+Power at TT, from the project's power check on the routed netlist, by the
+groups of the power report (mW, estimates, on typical-only SRAM views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full load, 1.1
+     - full load, 1.3
+     - quarter rate, 1.1
+     - quarter rate, 1.3
+     - idle, 1.1
+     - idle, 1.3
+   * - sequential
+     - 4.008
+     - 3.981
+     - 1.389
+     - 1.384
+     - 0.449
+     - 0.450
+   * - combinational
+     - 4.958
+     - 4.924
+     - 1.356
+     - 1.324
+     - 0.061
+     - 0.018
+   * - clock network
+     - 2.050
+     - 1.671
+     - 1.161
+     - 0.963
+     - 0.847
+     - 0.710
+   * - standard cells
+     - 11.015
+     - 10.577
+     - 3.907
+     - 3.671
+     - 1.357
+     - 1.178
+   * - SRAMs, Liberty
+     - 18.837
+     - 18.819
+     - 5.756
+     - 5.751
+     - 1.289
+     - 1.289
+
+The part misses both of its power targets, at most 9.9 mW at full load and
+1.15 mW at idle, after three measures. Both stand in ``signoff/pending``, and
+the own power check fails on them. The idle and quarter ratios are 0.111 and
+0.347. Nearly all of the saving is in the clock network; the registers' own
+clock pins, 3.98 mW at full load and 0.45 mW at idle, need a change of the RTL
+(specification, section Power-recovered part).
+
+Sign-off's power figure, 60.53 mW at full load, adds the stated SRAM figures
+(2 mW per 64x28, 5 mW per 128x64) to Liberty's, so that the static drop (1.17%
+on the worst rail) is reckoned above the stated SRAM power. Releases 1.0 and
+1.1 now read 1.06% on ``VDD`` and 1.17% on ``VSS`` the same way, against 0.34%
+and 0.36% before, which leaves the top 0.94% and 0.83% for its own grid.
+
+For the top's timing, the table below gives the largest change of setup, hold
+and clock-to-output against release 1.1's models (``make
+release-model-changes``). The tree and the placement are new, so the changes
+reach 92 ps. Every port still meets its budget in sign-off, and the top must
+time the part with its own models.
+
+.. include:: model_changes_13.rst
+
+Status: in run 14, a clean checkout of commit 3b8c0ba, ``make signoff`` gave
+SIGNOFF PASS for all four configurations (30, 30, 29 and 29 checks passed,
+with the record written), and every own check passed on the four layouts but
+the part's ``check-power``, which fails on its two power targets. The part's
+record and release bars then gave SIGNOFF PASS (30 checks). The part's power targets and the six-bin stream (design review R1) stand in
+``signoff/pending``, so the part is signed off by the sign-off command but
+does not meet its own power targets.
+
 Release 1.2
 -----------
 

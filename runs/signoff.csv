@@ -16,7 +16,7 @@ binner,excepted_endpoints,0
 binner,exceptions,2
 binner,hold_slack_ns,0.009557
 binner,period_ns,1
-binner,power_mw,16.7833
+binner,power_mw,60.7833
 binner,setup_slack_ns,0.040106
 binner,synth_cells,34710
 binner,timed_endpoints,39340
@@ -60,8 +60,30 @@ binner_chunk_wait,excepted_endpoints,0
 binner_chunk_wait,exceptions,2
 binner_chunk_wait,hold_slack_ns,0.009557
 binner_chunk_wait,period_ns,1
-binner_chunk_wait,power_mw,16.7885
+binner_chunk_wait,power_mw,60.7885
 binner_chunk_wait,setup_slack_ns,0.037183
 binner_chunk_wait,synth_cells,35587
 binner_chunk_wait,timed_endpoints,39470
 binner_chunk_wait,wire_length_um,266202
+binner_low_power,bench_cycles,8764
+binner_low_power,bench_first_write_max,17
+binner_low_power,bench_idle_end_ns,3605
+binner_low_power,bench_idle_start_ns,1605
+binner_low_power,bench_large_small_delay,143
+binner_low_power,bench_six_bin_first_write_max,16
+binner_low_power,bench_six_bin_rate,0.986
+binner_low_power,bench_tiled_first_write_max,16
+binner_low_power,bench_tiled_rate,1
+binner_low_power,bench_vertex_rate,1
+binner_low_power,cell_area_um2,6714.13
+binner_low_power,core_area_um2,16068.2
+binner_low_power,die_area_um2,16632.1
+binner_low_power,excepted_endpoints,0
+binner_low_power,exceptions,2
+binner_low_power,hold_slack_ns,0.008057
+binner_low_power,period_ns,1
+binner_low_power,power_mw,60.5306
+binner_low_power,setup_slack_ns,0.030739
+binner_low_power,synth_cells,35587
+binner_low_power,timed_endpoints,39470
+binner_low_power,wire_length_um,270638
