@@ -171,6 +171,18 @@ alone.
 The second picture shows the clock nets alone, the tree's buffers and the
 clock gates highlighted.
 
+Open
+----
+
+Both power targets stay missed, at 10.577 mW against 9.9 mW and 1.178 mW
+against 1.15 mW, and stand in ``signoff/pending``. The RTL change that would
+reach them is to gate the 369 free registers, 212 of them in ``u_bin_update``
+(tail-bank look-ahead state, sequencer sweep counters, list-queue pointers),
+by each unit's busy state from a flop, worth about 0.23 mW at idle and 0.2 mW
+at full load, and to give the pipeline registers of ``u_tri_setup`` and
+``u_coverage`` field enables for the remaining 0.5 mW at full load (estimates
+from this run's split, section Power-recovered part).
+
 Not checked
 -----------
 
