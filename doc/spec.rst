@@ -1935,7 +1935,7 @@ the release's.
    * - synthesized and placed cells
      - 36,886 and 42,495
      - 35,587 and 39,644
-   * - cell area, utilisation after routing
+   * - cell area, utilization after routing
      - 6,958.5 um2, 59.0%
      - 6,696.2 um2, 57.4%
    * - SLVT share
@@ -2237,7 +2237,7 @@ carries there (design review L3). The synthesis is release 1.1's at
    * - synthesized and placed cells
      - 35,587 and 40,329
      - 35,587 and 39,644
-   * - cell area, utilisation
+   * - cell area, utilization
      - 6,714.1 um2, 57.5%
      - 6,696.2 um2, 57.4%
    * - clock latency, clock-pin slew at TT

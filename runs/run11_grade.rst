@@ -80,7 +80,7 @@ placer had put the pins where the grade's own placement wanted them.
      - 9.2%
      - 12.6%
      - 11.4%
-   * - cell area, utilisation
+   * - cell area, utilization
      - 6,696.2 um2, 57.4%
      - not read
      - 6,958.5 um2, 59.0%
