@@ -23,16 +23,9 @@ proc draw {picture_file} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  # with PICTURE_CLOCK, only the clock nets, with the tree's buffers and the
-  # clock gates highlighted apart
   if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""} {
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Nets/Clock" visible true
-    gui::set_display_controls "Layers/M1" visible false
-    gui::set_display_controls "Layers/M2" visible false
-    select -type Inst -name "clkbuf*" -highlight 0
-    select -type Inst -name "sram_clock*" -highlight 0
-    select -type Inst -name "*u_icg" -highlight 1
+    draw_clock_tree $picture_file
+    return
   }
   if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     foreach pattern $::env(PICTURE_HIGHLIGHT) {
@@ -87,4 +80,168 @@ proc zoom_area {} {
   return [list [expr {$x0 / double($unit) - $margin}] [expr {$y0 / double($unit) - $margin}] \
                [expr {$x1 / double($unit) + $margin}] [expr {$y1 / double($unit) + $margin}]]
 }
+
+# with PICTURE_CLOCK, the clock tree in three classes, traced from the clock
+# ports: the tree above the clock gates, the gates, and the gated trees below
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# one signal input and one output, so a buffer or an inverter of the tree
+proc is_buffer {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc trace_clock_tree {block} {
+  set tree [dict create]
+  foreach key {ports above_nets above_buffers gates below_nets below_buffers free_sinks gated_sinks} {
+    dict set tree $key {}
+  }
+
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$bterm getIoType] eq "INPUT"} {
+      dict lappend tree ports [$bterm getName]
+      lappend queue [list $net above]
+    }
+  }
+  if {[llength $queue] == 0} {
+    error "PICTURE_CLOCK: no clock port in [$block getName]"
+  }
+
+  # a gate ends the tree above it and starts a gated tree at its output
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net side
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    dict lappend tree ${side}_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICGx* [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        dict lappend tree gates [$inst getName]
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list $next below]
+        }
+      } elseif {[is_buffer $master]} {
+        dict lappend tree ${side}_buffers [$inst getName]
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list $next $side]
+        }
+      } elseif {$side eq "above"} {
+        dict lappend tree free_sinks [$inst getName]
+      } else {
+        dict lappend tree gated_sinks [$inst getName]
+      }
+    }
+  }
+  return $tree
+}
+
+proc draw_clock_tree {picture_file} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set tree [trace_clock_tree $block]
+  puts "clock picture: ports [dict get $tree ports]"
+  foreach key {above_nets above_buffers free_sinks gates below_nets below_buffers gated_sinks} {
+    puts [format "clock picture: %-14s %6d" $key [llength [dict get $tree $key]]]
+  }
+
+  # dimmed layout
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls "Layers/[$layer getName]" color "#50505040"
+    }
+  }
+  # fillers, taps and endcaps are left out, as their outlines would grey the
+  # whole core at this scale
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Instances/Physical/Welltap" visible false
+  gui::set_display_controls "Instances/Physical/Endcap" visible false
+  gui::set_display_controls "Misc/Labels" visible true
+
+  # highlight groups 8, 2 and 3 are orange, cyan and magenta, drawn in that order
+  foreach name [dict get $tree below_nets] {
+    gui::highlight_net $name 8
+  }
+  foreach name [dict get $tree below_buffers] {
+    gui::highlight_inst $name 8
+  }
+  # the tree above the gates is sparse, so its nets are also put in group 15
+  # (turquoise) and drawn twice, to be as strong as the dense trees below
+  foreach name [dict get $tree above_nets] {
+    gui::highlight_net $name 2
+    gui::highlight_net $name 15
+  }
+  foreach name [dict get $tree above_buffers] {
+    gui::highlight_inst $name 2
+  }
+
+  # a gate is a few pixels at the documents' width, so a square marks it. The
+  # squares shrink as the gates grow in number, to leave the gated trees visible
+  set gates [llength [dict get $tree gates]]
+  set size [expr {max(4, min(9, round(9 * sqrt(600.0 / max($gates, 1)))))}]
+  foreach name [dict get $tree gates] {
+    gui::highlight_inst $name 3
+    set box [[$block findInst $name] getBBox]
+    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}] "\u25a0" center magenta $size
+  }
+
+  # legend
+  set die [$block getDieArea]
+  set x0 [expr {[$die xMin] / double($unit)}]
+  set y0 [expr {[$die yMin] / double($unit)}]
+  set x1 [expr {[$die xMax] / double($unit)}]
+  set y1 [expr {[$die yMax] / double($unit)}]
+  set margin [expr {0.04 * ($x1 - $x0)}]
+  set step [expr {($x1 - $x0) / 3.0}]
+  set y [expr {$y0 - 1.6 * $margin}]
+  gui::add_label $x0 $y "\u2501 tree above the gates" "left center" cyan 16
+  gui::add_label [expr {$x0 + $step}] $y "\u25a0 clock gates" "left center" magenta 16
+  gui::add_label [expr {$x0 + 2 * $step}] $y "\u2501 gated trees" "left center" orange 16
+
+  # the highlights are outlined one pixel wide, which fades when a wider picture
+  # is scaled down to 640 pixels
+  save_image -area [list [expr {$x0 - $margin}] [expr {$y0 - 2.4 * $margin}] \
+                         [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+    -width 1280 $picture_file
+
+  set caption [open "[file rootname $picture_file].txt" w]
+  puts $caption "The clock tree from [join [dict get $tree ports] { and }] above the clock gates\
+    is drawn in cyan, the $gates clock gates as magenta squares and the gated trees below them\
+    in orange, over the cells, macros and signal routing in grey."
+  close $caption
+}
+
 gui::show [list draw $picture_file] false

@@ -168,8 +168,11 @@ alone.
 
 .. image:: ../doc/images/binner_low_power_clock.png
 
-The second picture shows the clock nets alone, the tree's buffers and the
-clock gates highlighted.
+The second picture, redrawn from run 13's routed layout by ``make
+low-power-clock-picture`` after release 1.3, draws the clock tree from
+``axi_clk`` and ``clk`` above the clock gates in cyan, the 406 clock gates as
+magenta squares and the gated trees below them in orange, over the cells,
+macros and signal routing in grey.
 
 Open
 ----
