@@ -86,14 +86,18 @@ committed = "views/binner_*.lib"
 built = "build/views/binner_*.lib"
 
 # Requirement 3 (Size) has the drop analysis assume 2 mW per 64x28 and 5 mW
-# per 128x64 at full rate, 44 mW for the ten. Those figures are added to what
-# the SRAMs' Liberty charges for each edge, so power and IR count every macro
-# at or above its stated figure, by Liberty's share on the workload
-# (specification, section Power grid; estimates).
+# per 128x64 at full rate, 44 mW for the ten. On the workload's full-load
+# window Liberty charges each warp table 2.83 mW and the tail banks 1.42 to
+# 1.80 mW, so each bank gets 3.6 mW more, which lifts the least of them to
+# 5 mW, and the tables get nothing. Every macro then stands at or above its
+# stated figure (specification, section Power grid; estimates).
 [power]
 workload = "test=workload"
-macro_mw.fakeram7_64x28 = 2.0
-macro_mw.fakeregfile_128x64 = 5.0
+# full load: the first vertex accepted to the last, at the rising edges of clk
+# as the own power check finds them in the workload's dump
+from_ns = 4934.5
+to_ns = 7333.5
+macro_mw.fakeregfile_128x64 = 3.6
 
 [[coverage.exclude]]
 module = "csr"

@@ -91,13 +91,19 @@ built = "build/binner_1100/views/binner.lef"
 committed = "views/binner_1100/binner_*.lib"
 built = "build/binner_1100/views/binner_*.lib"
 
-# The specification's SRAM figures for IR, scaled with the clock, are added to
-# what the SRAMs' Liberty charges for each edge, so IR and power count the
-# macros twice over and lie above the stated figures (estimates).
+# The specification's SRAM figures for IR, scaled with the clock, are 2.2 mW
+# per 64x28 and 5.5 mW per 128x64. On the workload's full-load window Liberty
+# charges each warp table 3.11 mW and the tail banks 1.55 to 1.97 mW, so each
+# bank gets 4.0 mW more, which lifts the least of them to 5.5 mW, and the
+# tables get nothing. Every macro then stands at or above its figure
+# (specification, section Power grid; estimates).
 [power]
 workload = "test=workload"
-macro_mw.fakeram7_64x28 = 2.2
-macro_mw.fakeregfile_128x64 = 5.5
+# full load: the first vertex accepted to the last, at the rising edges of clk
+# as the own power check finds them in the workload's dump
+from_ns = 4490.395
+to_ns = 6673.485
+macro_mw.fakeregfile_128x64 = 4.0
 
 [[coverage.exclude]]
 module = "csr"
