@@ -351,6 +351,96 @@ foreach inst $macros {
 }
 verdict bank_channels [expr {[llength $narrow] == 0}] "[llength $narrow] banks with a narrow west channel [lrange $narrow 0 2]"
 
+# spare cells, for a part whose configuration asks for them
+if {[info exists ::env(SPARE_GROUPS)]} {
+  source [file dirname [info script]]/spare_regions.tcl
+  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+  set halos [list]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend halos [list [$inst getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+
+  foreach {region prefix} $::spare_regions {
+    set spare_groups($region) [dict create]
+  }
+  set spare_count 0
+  set unnamed [list]
+  set misplaced [list]
+  set loose [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    incr spare_count
+    set group ""
+    foreach {region prefix} $::spare_regions {
+      if {[regexp "^spare_${region}_(\[0-9\]+)_" $name -> number]} {
+        set group $region
+        dict incr spare_groups($region) $number
+      }
+    }
+    if {$group == ""} {
+      lappend unnamed $name
+    }
+
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend misplaced "$name [$inst getPlacementStatus]"
+    } elseif {[overlaps $x1 $y1 $x2 $y2]} {
+      lappend misplaced "$name in the keep-out"
+    } elseif {$x1 < $core_x1 || $y1 < $core_y1 || $x2 > $core_x2 || $y2 > $core_y2} {
+      lappend misplaced "$name outside the core"
+    } else {
+      foreach halo $halos {
+        lassign $halo macro hx1 hy1 hx2 hy2
+        if {$x1 < $hx2 && $x2 > $hx1 && $y1 < $hy2 && $y2 > $hy1} {
+          lappend misplaced "$name in the halo of $macro"
+        }
+      }
+    }
+
+    # inputs on a tie cell of the same group, outputs open
+    set group_prefix [regsub {_[a-z0-9]+(_[0-9]+)?$} $name ""]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set driver [expr {[$iterm getNet] == "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+        if {$driver == "NULL" || ![string match ${group_prefix}_tie* [[$driver getInst] getName]]} {
+          lappend loose "$name/[[$iterm getMTerm] getName] not tied"
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"
+          && ![string match TIE* [[$inst getMaster] getName]]} {
+        lappend loose "$name/[[$iterm getMTerm] getName] connected"
+      }
+    }
+  }
+
+  set empty [list]
+  set counts [list]
+  set group_count 0
+  foreach {region prefix} $::spare_regions {
+    set groups [dict size $spare_groups($region)]
+    incr group_count $groups
+    lappend counts "$region $groups"
+    if {$groups == 0} {
+      lappend empty $region
+    }
+  }
+  verdict spare_groups [expr {[llength $empty] == 0 && [llength $unnamed] == 0}] \
+    "$spare_count cells in $group_count groups, {[join $counts {, }]}[expr {[llength $empty] ? ", none in {$empty}" : ""}][expr {[llength $unnamed] ? ", of no region [lrange $unnamed 0 2]" : ""}]"
+  verdict spare_placement [expr {$spare_count > 0 && [llength $misplaced] == 0}] \
+    "[llength $misplaced] not fixed, or outside the core, in the keep-out or in a macro halo of $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um [lrange $misplaced 0 3]"
+  verdict spare_ties [expr {[llength $loose] == 0}] \
+    "[llength $loose] inputs untied or outputs connected [lrange $loose 0 3]"
+}
+
 # scan chains
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
@@ -445,10 +535,12 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   }
   lappend chain_lengths $length
 }
+# The spare flops are plain and unclocked and stay off the chains, so that a
+# later change in metal can take them as new registers. They are left out here.
 set flops 0
 set off_chain [list]
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} {
+  if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![dict exists $on_chain $inst]} {
       lappend off_chain [$inst getName]

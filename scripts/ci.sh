@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 placed=build/flow/results/3_place
 grade_placed=build/binner_1100/flow/results/3_place
 low_power_placed=build/binner_low_power/flow/results/3_place
+gated_placed=build/binner_gated/flow/results/3_place
 status_dir=build/ci
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
@@ -40,6 +41,7 @@ eco_steps=(eco-bench)
 layout_steps=(signoff-function place equivalence floorplan signoff-early)
 grade_steps=(grade-function grade-place grade-floorplan grade-early)
 low_power_steps=(low-power-place low-power-floorplan low-power-early)
+gated_steps=(gated-bench gated-place gated-floorplan gated-early)
 
 bench_group() {
   step model python3 model/test_model.py
@@ -76,14 +78,23 @@ low_power_group() {
   step low-power-early signoff run signoff/binner_low_power.toml --early $low_power_placed.def
 }
 
+# the register-gated part's RTL is a copy of its own, so its bench runs here
+gated_group() {
+  step gated-bench make gated-bench
+  step gated-place make gated-place NUM_CORES=4
+  step gated-floorplan make gated-check-floorplan NUM_CORES=4
+  step gated-early signoff run signoff/binner_gated.toml --early $gated_placed.def
+}
+
 start=$SECONDS
 
-# the patched copy is shared by the eco, grade and power-recovered groups, so
-# it is made first
-make eco-src grade-design low-power-design > "$status_dir/copy.log" 2>&1 || { cat "$status_dir/copy.log"; echo "ci: the patched copy was not made"; }
+# the patched copies are shared by the eco, grade and power groups, so they
+# are made first
+make eco-src gated-src grade-design low-power-design gated-design > "$status_dir/copy.log" 2>&1 \
+  || { cat "$status_dir/copy.log"; echo "ci: the patched copies were not made"; }
 
 pids=()
-for group in bench eco layout grade low_power; do
+for group in bench eco layout grade low_power gated; do
   ${group}_group > "$status_dir/$group.log" 2>&1 &
   pids+=($!)
 done
@@ -91,12 +102,12 @@ for pid in "${pids[@]}"; do
   wait "$pid"
 done
 cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log" "$status_dir/grade.log" \
-  "$status_dir/low_power.log"
+  "$status_dir/low_power.log" "$status_dir/gated.log"
 
 passed=0
 failed=0
 for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}" "${grade_steps[@]}" \
-  "${low_power_steps[@]}"; do
+  "${low_power_steps[@]}" "${gated_steps[@]}"; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else

@@ -1,13 +1,48 @@
 # implementations of release 1.1's function
 # An implementation is release 1.1's function, the patched copy that
 # scripts/eco.mk makes, synthesized and laid out afresh in a build folder of
-# its own: the 1,100 MHz grade (binner_1100) and the power-recovered part at
-# 1.0 GHz (binner_low_power). Each runs the same flow, constraints and checks
-# as release 1.0; only the periods, the flow configuration that states what
-# differs, and the folders change (specification, sections Speed grade of
-# 1,100 MHz and Power-recovered part). The rules below run for the one that
-# IMPL names: make grade-layout, for instance, is make impl-layout IMPL=1100.
-IMPLEMENTATIONS := 1100 low_power
+# its own: the 1,100 MHz grade (binner_1100), the power-recovered part at
+# 1.0 GHz (binner_low_power) and the register-gated part (binner_gated), whose
+# copy carries the gating patch too. Each runs the same flow, constraints and
+# checks as release 1.0; only the periods, the flow configuration that states
+# what differs, the copy and the folders change (specification, sections Speed
+# grade of 1,100 MHz, Power-recovered part and Register-gated part). The rules
+# below run for the one that IMPL names: make grade-layout, for instance, is
+# make impl-layout IMPL=1100.
+IMPLEMENTATIONS := 1100 low_power gated
+
+# the register-gated copy: release 1.1's copy with the patches of eco/gated
+# applied after the chunk-wait patch, remade whenever either changes
+GATED_DIR := build/eco/gated
+GATED_SRC := $(GATED_DIR)/src
+GATED_PATCHES := $(sort $(wildcard eco/gated/*.patch))
+
+.PHONY: gated-src
+gated-src: $(GATED_SRC)/design.json
+
+$(GATED_SRC)/design.json: $(ECO_SRC)/design.json $(GATED_PATCHES) scripts/eco_design.py
+	rm -rf $(GATED_SRC)
+	mkdir -p $(GATED_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(GATED_SRC)/
+	for patch in $(GATED_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(GATED_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(GATED_SRC) > $@.part
+	mv $@.part $@
+
+# bench of the register-gated copy at 1.0 ns, and its hold assertions, each
+# seen to fail on a copy whose gate's enable is tied low (scripts/gate_held.py)
+.PHONY: gated-bench gated-held
+gated-bench: $(GATED_SRC)/design.json
+	DESIGN=$< BENCH_WORK=$(GATED_DIR)/tb/verilator tb/run.sh verilator
+
+gated-held: $(GATED_SRC)/design.json
+	python3 scripts/gate_held.py $< $(GATED_DIR)/held $(GATED_PATCHES) --jobs 4
+
+# the copy each implementation builds
+COPY.1100 := $(ECO_SRC)
+COPY.low_power := $(ECO_SRC)
+COPY.gated := $(GATED_SRC)
 
 # periods in ps, the Tcl variables that constraints/binner.sdc reads (each
 # sign-off configuration gives its func mode the same values), the same in ns
@@ -18,21 +53,30 @@ BENCH_PERIOD.1100 := +period_ns=0.909
 SDC_VARS.low_power := core_period 1000 axi_period 2000
 CLOCKS.low_power := clk=1.0 axi_clk=2.0
 BENCH_PERIOD.low_power :=
+SDC_VARS.gated := $(SDC_VARS.low_power)
+CLOCKS.gated := $(CLOCKS.low_power)
+BENCH_PERIOD.gated :=
 # flow files that an implementation's configuration adds, and the limits of
 # the own power check beyond the ratios (scripts/power_ratios.py)
 MORE_INPUTS.1100 := flow/pins_release.tcl views/binner.lef
 MORE_INPUTS.low_power := flow/pins_release.tcl views/binner.lef flow/low_power_place.tcl flow/low_power_cts.tcl \
   flow/power_test.tcl tools/power_test.tcl
+MORE_INPUTS.gated := $(MORE_INPUTS.low_power) flow/binner_low_power.mk flow/spare_cells.tcl \
+  flow/spare_fixed.tcl flow/spare_regions.tcl
 # what else the flow is given: the hold repair options of every implementation
 # after release 1.0, and the pricing of power
 MORE_ARGS.1100 := ECO_HOLD_TCL=$(ECO_HOLD_HOOK)
 MORE_ARGS.low_power := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK) \
   POWER_TEST_VCD=$(abspath build/binner_low_power/activity/workload.vcd)
+MORE_ARGS.gated := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK) \
+  POWER_TEST_VCD=$(abspath build/binner_gated/activity/workload.vcd)
 # a dump of the ports on the workload that the layout prices power by (below)
 ACTIVITY.1100 :=
 ACTIVITY.low_power := build/binner_low_power/activity/workload.vcd
+ACTIVITY.gated := build/binner_gated/activity/workload.vcd
 POWER_LIMITS.1100 :=
 POWER_LIMITS.low_power := --max-cells workload=9.9 --max-cells idle=1.15
+POWER_LIMITS.gated := --max-cells workload=9.9 --max-cells idle=1.0
 
 # the implementations' own targets
 grade-%:
@@ -40,6 +84,9 @@ grade-%:
 
 low-power-%:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=low_power
+
+gated-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=gated
 
 ifneq ($(filter $(IMPL),$(IMPLEMENTATIONS)),)
 IMPL_NAME := binner_$(IMPL)
@@ -53,6 +100,7 @@ IMPL_MORE_INPUTS := $(MORE_INPUTS.$(IMPL))
 IMPL_MORE_ARGS := $(MORE_ARGS.$(IMPL))
 IMPL_ACTIVITY := $(ACTIVITY.$(IMPL))
 IMPL_POWER_LIMITS := $(POWER_LIMITS.$(IMPL))
+IMPL_COPY := $(COPY.$(IMPL))
 
 IMPL_SYNTH := $(IMPL_DIR)/synth/binner.v
 IMPL_SDC := $(IMPL_DIR)/binner.sdc
@@ -68,7 +116,7 @@ IMPL_VIEWS_COMMITTED := views/$(IMPL_NAME)
 # design description: the patched copy's, at the implementation's clocks
 impl-design: $(IMPL_DESIGN)
 
-$(IMPL_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py scripts/implementation.mk
+$(IMPL_DESIGN): $(IMPL_COPY)/design.json scripts/grade_design.py scripts/implementation.mk
 	mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $(IMPL_CONFIG) $(IMPL_CLOCKS) > $@.part
 	mv $@.part $@
@@ -103,7 +151,7 @@ $(IMPL_DIR)/activity/workload.vcd: $(IMPL_DESIGN) scripts/bench_files.py scripts
 # synthesis of the patched copy at the implementation's clock
 impl-synth: $(IMPL_DIR)/synth.done
 
-$(IMPL_DIR)/synth.done: $(ECO_SRC)/design.json $(IMPL_SDC) constraints/binner.sdc tools/synth.tcl
+$(IMPL_DIR)/synth.done: $(IMPL_COPY)/design.json $(IMPL_SDC) constraints/binner.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory $(IMPL_SYNTH) SYNTH_DIR=$(IMPL_DIR)/synth SYNTH_SDC_VARS="$(IMPL_SDC_VARS)" \
 	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
 	touch $@
@@ -155,20 +203,21 @@ impl-views-commit: impl-views
 impl-own-checks: impl-layout $(IMPL_DESIGN)
 	$(IMPL_VIEWS_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) impl-abstract" \
 	  CHECKS_DIR=$(IMPL_DIR)/checks CHECKS_RESULTS=$(IMPL_RESULTS) CHECKS_DESIGN=$(IMPL_DESIGN) \
-	  BENCH_DIR=$(ECO_SRC)/tb XPROP_NETLIST=$(IMPL_SYNTH) POWER_PLUSARGS=$(IMPL_BENCH_PERIOD) POWER_LIMITS="$(IMPL_POWER_LIMITS)" \
+	  BENCH_DIR=$(IMPL_COPY)/tb XPROP_NETLIST=$(IMPL_SYNTH) POWER_PLUSARGS=$(IMPL_BENCH_PERIOD) POWER_LIMITS="$(IMPL_POWER_LIMITS)" \
 	  CHECK_DEF=$(IMPL_RESULTS)/6_final.def CHECK_NETLIST=$(IMPL_SYNTH) CHECK_AFTER=$(IMPL_STAMPS)/gds
 
 # power of the implementation's layout by class, as the own power check runs it
 impl-power-split: impl-layout $(IMPL_DESIGN)
 	$(IMPL_VIEWS_MAKE) power-split CHECKS_DIR=$(IMPL_DIR)/checks CHECKS_RESULTS=$(IMPL_RESULTS) \
-	  CHECKS_DESIGN=$(IMPL_DESIGN) BENCH_DIR=$(ECO_SRC)/tb POWER_PLUSARGS=$(IMPL_BENCH_PERIOD)
+	  CHECKS_DESIGN=$(IMPL_DESIGN) BENCH_DIR=$(IMPL_COPY)/tb POWER_PLUSARGS=$(IMPL_BENCH_PERIOD)
 
 # picture of the implementation's layout; the 640-pixel copy is that of doc/images
 impl-picture: impl-layout
 	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def
 	convert $(IMPL_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/6_final_640.png
 
-# the clock tree alone: clock nets, the tree's buffers and the clock gates
+# the clock tree by class: the tree above the gates, the gates and the trees
+# below them in three colours over the dimmed layout, with a caption beside it
 impl-clock-picture: impl-layout
 	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def PICTURE_CLOCK=1 PICTURES=$(IMPL_DIR)/flow/pictures/clock
 	convert $(IMPL_DIR)/flow/pictures/clock/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/clock/6_final_640.png
