@@ -4,11 +4,13 @@
 A patch that adds clock gates puts beside each an assertion <group>_held,
 which says that the registers behind the gate would load their present value
 in every cycle in which <group>_enable is low. For every gate instance that the
-patch adds, a copy of the patched sources is made with that gate's enable
-connection tied to 1'b0, and the bench runs every test on it. The gate
-passes only if a failing run names its own <group>_held assertion. A gate whose copy passes every test, or fails on something else
-only, fails the check, and so does a gate whose enable is not named
-<group>_enable or that has no <group>_held assertion in its file.
+patch adds, a copy of the patched sources is made in which the assign of that
+gate's <group>_enable gives 1'b0, so that the gate stays shut and the assertion
+judges every cycle, and the bench runs every test on it. The gate passes only
+if a failing run names its own <group>_held assertion. A gate whose copy
+passes every test, or fails on something else only, fails the check, and so
+does a gate whose enable is not a <group>_enable set by an assign, or that has
+no <group>_held assertion in its file.
 
     gate_held.py COPY_DESIGN OUT_DIR PATCH... [--jobs N] [--tests T,T,...]
 """
@@ -64,14 +66,17 @@ def run_gate(args, copy, path, instance, index):
     found = enable_of(text, instance)
     if not found:
         return name, "FAIL", f"no .enable connection found for {instance} in {path}", ""
-    (begin, end), enable = found
+    enable = found[1]
     if not enable.endswith("_enable"):
         return name, "FAIL", f"the enable of {instance} is {enable}, not <group>_enable", ""
     label = enable[: -len("_enable")] + "_held"
     if not re.search(r"\b" + label + r"\s*:\s*assert\s+property", text):
         return name, "FAIL", f"no assertion {label} in {path}", ""
+    assignment = re.search(r"\bassign\s+" + enable + r"\s*=[^;]*;", text)
+    if not assignment:
+        return name, "FAIL", f"{enable} is not set by an assign in {path}", label
     with open(os.path.join(source, path), "w") as out:
-        out.write(text[:begin] + "1'b0" + text[end:])
+        out.write(text[:assignment.start()] + f"assign {enable} = 1'b0;" + text[assignment.end():])
 
     design = json.load(open(args.design))
     design_text = json.dumps(design).replace(copy.rstrip("/") + "/", source.rstrip("/") + "/")
@@ -80,7 +85,8 @@ def run_gate(args, copy, path, instance, index):
 
     env = dict(os.environ, DESIGN=os.path.join(work, "design.json"), BENCH_WORK=os.path.join(work, "tb"),
                BENCH_JOBS="2")
-    runs = ["+test=" + test for test in args.tests]
+    # a run goes on past its first failed assertion, since another may fail in the same cycle
+    runs = ["+test=" + test + " +verilator+error+limit+100" for test in args.tests]
     result = subprocess.run(["tb/run.sh", "verilator"] + runs, env=env, capture_output=True, text=True,
                             timeout=args.timeout)
     with open(os.path.join(work, "bench.txt"), "w") as out:
