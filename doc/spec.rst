@@ -2279,3 +2279,298 @@ field enables in the pipeline registers of ``u_tri_setup`` (0.83 mW) and
 ``u_coverage`` (0.70 mW), so that registers whose value does not change with
 the next triangle keep their clock still. These are estimates from run 13's
 split and have not been built.
+
+Register-gated part
+-------------------
+
+The register-gated part ``binner_gated`` is a fourth implementation of release
+1.1's function at 1.0 GHz, in release 1.0's slot. Its RTL is the patched copy
+of section Functional change with ``eco/gated/rtl.patch`` applied on top, which
+adds register clock gates and field enables and nothing else, so the part
+behaves cycle for cycle as release 1.1 does. The model, test cases and bench
+are release 1.1's. The part is laid out afresh in ``build/binner_gated`` with
+the power-recovered part's flow configuration, keeps every limit of
+``binner`` (its limits are ``signoff/binner_gated.limits.toml``), drops into
+the slot with an abstract equal to ``views/binner.lef`` and carries spare cells
+for a later change of function in the metal layers alone.
+
+.. list-table:: Targets of the register-gated part at TT, on the windows of the own power check
+   :header-rows: 1
+
+   * - figure
+     - power-recovered part
+     - target
+   * - standard-cell power, full load
+     - 10.577 mW
+     - at most 9.9 mW
+   * - standard-cell power, idle
+     - 1.178 mW
+     - at most 1.0 mW
+   * - idle and quarter-rate ratio to full load
+     - 0.111 and 0.347
+     - at most 0.15 and 0.40
+   * - setup at SS and hold at FF at sign-off
+     - +30.7 and +8.1 ps
+     - at least +5 and +6 ps
+   * - spare cells
+     - none
+     - as section Spare cells sets them
+
+Every other target of the power-recovered part stands: 1.0 vertex per cycle,
+the first list write within 26 cycles, at most 28% of the cells in SLVT, the
+drop at most 2% with each SRAM at or above its stated figure on the full-load
+window, the outline, the layers and the keep-out. ``make gated-own-checks``
+holds the power targets, and the sign-off configuration holds the margins and
+the first-write latency as goals.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Run 13's split put 0.443 mW of the power-recovered part's idle power in the
+369 registers that no gate stops, each about 1.2 uW from its clock pin alone.
+The patch puts 27 new gates, 13 in the RTL's text, in front of 321 of them,
+and in front of the upper 24 bits of each of the six event counters. Every gate
+is a ``clock_gate`` with ``test_en`` on its test enable, as in section Clock
+gating. Its enable is a named signal ``<group>_enable``, an OR of flops
+launched by the same clock, and holds ``!rst_n``. No enable takes a port of
+the block or the read data of a tail SRAM, so the tail-pointer loop from the
+SRAM read data and the breakpoint search keep their logic. ``bin_command`` and
+``bin_scheduler`` gain a ``test_en`` input from ``bin_update``, and no other
+port changes.
+
+.. list-table:: New gates, with the saving estimated from run 13's split
+   :header-rows: 1
+
+   * - unit
+     - group (bits)
+     - enable, from flops of
+     - idle (uW)
+     - full load (uW)
+   * - ``bin_command``
+     - ``command``: state, modes, done flags, flush and sweep positions,
+       sweep start (70)
+     - a command in progress or starting, a done flag, or ``head_base`` of
+       ``u_csr`` differing from the sweep start
+     - 79
+     - 79
+   * - ``bin_update``
+     - ``intake``: row stamp, queued count, popped mask (19)
+     - a hit row of ``u_coverage``, a valid queue head, a pop, a clear
+     - 18
+     - -5
+   * - ``bin_scheduler``
+     - ``grant``: last issue and resume masks (18)
+     - a valid queue head, flush, a waiting update, its own masks
+     - 17
+     - -4
+   * - ``list_queue``
+     - ``pointer``: indices, write selects, count (23)
+     - an update in its write stage (``active`` of any bank), a count above 0
+     - 23
+     - 0
+   * - ``tail_bank`` (8)
+     - ``stage``: read, write, wait and slot flags, memory enable (9 each)
+     - the pending issue flag, the stage flags, a resume, a clear
+     - 43
+     - 12
+   * - ``tri_setup``
+     - ``control``: vertex position pipe, ring slots, stage valids (27)
+     - ``vert_valid`` of ``u_vtx_in``, any stage busy
+     - 31
+     - -2
+   * - ``tri_queue``
+     - ``control``: slots, count, credits owed (20)
+     - a kept triangle, a clear, a queue not idle
+     - 23
+     - -1
+   * - ``coverage``
+     - ``control``: busy, row, column, wrap (14)
+     - a queued triangle, busy, a tested row, a clear
+     - 16
+     - 0
+   * - ``warp`` (2)
+     - ``config``: configuration request and stages (7 each)
+     - ``cfg_valid`` of ``u_csr``, configuration busy
+     - 14
+     - 14
+   * - ``warp`` (2)
+     - ``stage``: search and product valids, memory enables (8 each)
+     - a vertex or configuration arriving, any stage valid
+     - 16
+     - -3
+   * - ``csr``
+     - ``sequencer``: state, settle and wait counters, start pulses (21)
+     - sequencer not idle, an access pending, settle or wait running
+     - 24
+     - 24
+   * - ``event_counter`` (6)
+     - ``high``: ``count[31:8]`` (24 each), behind the counter's own gate
+     - the counter's clear, ``count[7:2]`` all ones
+     - -1
+     - 17
+   * - ``axi_slave``
+     - ``channel``: request, answer and valid flags (7), on ``axi_clk``
+     - not yet up, a request, an answer, a ready
+     - 4
+     - 4
+   * - total
+     - 321 free bits and 144 counter bits
+     -
+     - 307
+     - 136
+
+The estimates take each group's power in run 13's split, at idle and at full
+load, times the share of cycles in which its gate stays shut, counted in dumps
+of the gated RTL on the own power check's windows, less about 5.5 uW for each
+new gate on ``clk`` (its 2.19 fF clock pin on the tree above the gates and its
+own power). Every new gate stays shut through the whole idle window. A group
+that changes in nearly every cycle at full load, such as the stage valids,
+costs its gate there and is kept for its idle saving. The event counters'
+upper bits are gated from the counter's own gated clock, as the breakpoint
+bytes are, so that gate costs nothing while the counter rests.
+
+Forty-eight registers stay on the free clock. The flops of ``u_vtx_in``, the
+``beat_*`` flops of ``u_csr`` and the ready flags of ``u_axi_slave`` take
+their next value from a port (``vtx_valid``, ``lst_ready`` or an AXI valid). The
+access flags of ``u_csr`` follow a flop of ``axi_clk``. The status samplers,
+``core_up`` and four single-bit event flops follow their inputs in every cycle
+and would need a gate each. Ten flops of the free-chunk queue and the list
+queue's ``lst_valid`` hold the handshake with the ports.
+
+Field enables
+^^^^^^^^^^^^^
+
+A field enable pays where a gated register loads its present value in many of
+the cycles in which its gate opens. Dumps of the full-load window counted
+those cycles for every register behind the gates of ``u_tri_setup``,
+``u_coverage`` and ``u_bin_update``. The setup, operand, product and final
+fields of ``u_tri_setup`` and the lane values and steps of ``u_coverage`` load
+a new value in at least 97% of their open cycles, because each stage carries a
+new triangle or a new group of bins in every cycle that it is enabled, and the
+coverage lanes never stall in this window. The best candidates were
+``u_coverage.hit_prim`` (about 7 uW) and ``u_list.second_entry`` (about 6 uW,
+and its narrower enable would need the tail read data). No candidate reached
+10 uW, so no field enable was built, and run 13's estimate of 0.5 mW from
+field enables does not hold. Full load falls mostly through the command unit,
+the sequencer, the warp configuration and the counters, which stand still
+while vertices stream.
+
+Reset, scan and the enables' timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every gated register keeps its synchronous reset. Each enable holds
+``!rst_n``, the output of the unit's reset pipe, so the gate is open in every
+cycle of a reset and the register loads its reset value as before. An AXI
+access in the first cycle after a reset finds the ``channel`` gate open,
+because ``up`` is still low then. In scan shift ``scan_en`` opens every gate,
+new ones included, so the chains shift as before. In capture the gates follow
+their functional enables, as every gate of release 1.0 does. Each enable is a
+single-cycle path from flops to the gate's ``ENA``, which sign-off times for
+setup and hold in the functional mode at SS, TT and FF.
+
+Each gate has beside it an assertion ``<group>_held``, on in every bench run,
+that the registers behind it would load their present value in every cycle in
+which ``<group>_enable`` is low. ``make gated-held`` shows each of them
+failing once: it builds, for every gate that the patch adds, a copy whose
+``<group>_enable`` is tied to 0, runs the bench on it and requires a failure of
+that gate's own assertion (``scripts/gate_held.py``). Tying only the gate's
+``ENA`` connection to 0 would leave the assertion's antecedent as it is, so the
+assertion could not fire.
+
+Spare cells
+~~~~~~~~~~~
+
+The part carries 39 groups of spare cells, 702 cells in all, so that a later
+change of function can be made in the metal layers alone. A group holds three
+plain ``DFFHQNx1_ASAP7_75t_R`` flops, two inverters, a buffer, two ``NAND2``,
+two ``NOR2``, an ``AOI21``, an ``OAI21``, two ``AO22`` (a multiplexer with an
+inverter on the select), an ``XOR2``, an ``AO21``, a ``TIELO`` and a
+``TIEHI``, all RVT at x1 or x2. That is what a new register field (a flop, a
+read multiplexer and a share of the write decode) or a small control fix needs.
+The 624 logic cells are 1.6% of the function's placed cells and are counted
+apart from them by their ``spare_`` prefix.
+
+``flow/spare_cells.tcl`` runs before detailed placement. It finds each unit's
+region from the placed cells whose names begin with the unit's path (the ten
+units, and ``u_bin_update`` split into its list, command, scheduler and
+free-chunk units and its eight banks, 21 regions), takes the box from the 10th
+to the 90th percentile of their centres, and shares ``SPARE_GROUPS`` (36) among
+the regions by their named cells, at least one group each. Each group stands
+at the region's own cell nearest its aim, 3 um in x and 1 um in y clear of the
+core edge, the keep-out and every macro. Every input is tied to the group's
+``TIELO``, flop clocks included, every output is open, and the cells and tie
+nets are ``dont_touch``. Detailed placement legalizes them and
+``flow/spare_fixed.tcl`` then fixes them. The spare flops are placed after the
+scan swap and the stitching, so they are never on a chain, and the floorplan
+check holds them out of its scan count by name. The floorplan check also counts
+the groups by region and fails on a region without one, on a spare cell in the
+keep-out, a macro halo or outside the core, on one that is not fixed, and on an
+input not tied within its group. A metal-only change rewires a spare's inputs
+from the tie net to the new logic and connects its output, with the base
+layers held by ``[frozen]`` against the released layout.
+
+Part as built
+~~~~~~~~~~~~~
+
+Run 15 is the part's first layout, the gated copy synthesized at 1,000 ps and
+laid out with ``flow/binner_gated.mk``. Its own power split, against the
+power-recovered part's (run 13), is below.
+
+.. list-table:: Standard-cell power by class at TT (mW, run 15 against run 13)
+   :header-rows: 1
+
+   * - class
+     - run 13 full load
+     - run 13 idle
+     - run 15 full load
+     - run 15 idle
+   * - tree above the gates
+     - 0.656
+     - 0.656
+     - 0.720
+     - 0.720
+   * - clock gates
+     - 0.225
+     - 0.053
+     - 0.251
+     - 0.060
+   * - trees below the gates
+     - 0.791
+     - 0.001
+     - 0.864
+     - 0.001
+   * - registers, free
+     - 0.526
+     - 0.443
+     - 0.065
+     - 0.058
+   * - registers behind a gate
+     - 3.455
+     - 0.007
+     - 3.703
+     - 0.007
+   * - hold buffers
+     - 0.046
+     - 0.000
+     - 0.042
+     - 0.000
+   * - other logic
+     - 4.878
+     - 0.018
+     - 4.863
+     - 0.018
+   * - standard cells
+     - 10.577
+     - 1.178
+     - 10.508
+     - 0.863
+
+Idle falls to 0.863 mW, within the 1.0 mW target, and quarter rate to
+3.489 mW. Full load falls by only 0.07 mW, to 10.508 mW against the 9.9 mW
+target, because the registers moved behind the new gates are clocked in most
+full-load cycles and now load the trees below the gates. The flow's final
+report gives setup of +25.9 ps. A trial layout of run 15 with the same flow and
+spare cells and no patch (the chunk-wait RTL) read 10.802 mW and 1.338 mW, with a tree above the gates
+of 0.804 mW, so the tree's share moves by about 0.15 mW between layouts that
+differ only in placement. The part's sign-off, views and own checks were not
+run, and the full-load target is open in ``signoff/pending``.

@@ -182,3 +182,13 @@ fill.
      - 0
      - 6,714
      - ``run14_release13.rst``
+   * - 15
+     - commit b6522a9
+     - register-gated part to GDS, own power split (no sign-off)
+     - +25.9 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``run15_gated.rst``
