@@ -9,7 +9,7 @@
 # grade of 1,100 MHz, Power-recovered part and Register-gated part). The rules
 # below run for the one that IMPL names: make grade-layout, for instance, is
 # make impl-layout IMPL=1100.
-IMPLEMENTATIONS := 1100 low_power gated saturate
+IMPLEMENTATIONS := 1100 low_power gated saturate compact
 
 # the register-gated copy: release 1.1's copy with the patches of eco/gated
 # applied after the chunk-wait patch, remade whenever either changes
@@ -79,6 +79,7 @@ COPY.1100 := $(ECO_SRC)
 COPY.low_power := $(ECO_SRC)
 COPY.gated := $(GATED_SRC)
 COPY.saturate := $(METAL_SRC)
+COPY.compact := $(METAL_SRC)
 
 # periods in ps, the Tcl variables that constraints/binner.sdc reads (each
 # sign-off configuration gives its func mode the same values), the same in ns
@@ -95,6 +96,9 @@ BENCH_PERIOD.gated :=
 SDC_VARS.saturate := $(SDC_VARS.gated)
 CLOCKS.saturate := $(CLOCKS.gated)
 BENCH_PERIOD.saturate :=
+SDC_VARS.compact := $(SDC_VARS.gated)
+CLOCKS.compact := $(CLOCKS.gated)
+BENCH_PERIOD.compact :=
 # flow files that an implementation's configuration adds, and the limits of
 # the own power check beyond the ratios (scripts/power_ratios.py)
 MORE_INPUTS.1100 := flow/pins_release.tcl views/binner.lef
@@ -102,6 +106,8 @@ MORE_INPUTS.low_power := flow/pins_release.tcl views/binner.lef flow/low_power_p
   flow/power_test.tcl tools/power_test.tcl
 MORE_INPUTS.gated := $(MORE_INPUTS.low_power) flow/binner_low_power.mk flow/spare_cells.tcl \
   flow/spare_fixed.tcl flow/spare_regions.tcl
+MORE_INPUTS.compact := $(MORE_INPUTS.gated) flow/binner_gated.mk flow/compact_macros.tcl flow/compact_sides.tcl \
+  flow/compact_place.tcl flow/compact_pins.tcl flow/compact_band.tcl flow/compact_floorplan.tcl
 # what else the flow is given: the hold repair options of every implementation
 # after release 1.0, and the pricing of power
 MORE_ARGS.1100 := ECO_HOLD_TCL=$(ECO_HOLD_HOOK)
@@ -109,19 +115,27 @@ MORE_ARGS.low_power := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST
   POWER_TEST_VCD=$(abspath build/binner_low_power/activity/workload.vcd)
 MORE_ARGS.gated := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK) \
   POWER_TEST_VCD=$(abspath build/binner_gated/activity/workload.vcd)
+MORE_ARGS.compact := ECO_HOLD_TCL=$(ECO_HOLD_HOOK) POWER_TEST_TCL=$(POWER_TEST_HOOK) \
+  POWER_TEST_VCD=$(abspath build/binner_compact/activity/workload.vcd)
 # a dump of the ports on the workload that the layout prices power by (below)
 ACTIVITY.1100 :=
 ACTIVITY.low_power := build/binner_low_power/activity/workload.vcd
 ACTIVITY.gated := build/binner_gated/activity/workload.vcd
 ACTIVITY.saturate := build/binner_saturate/activity/workload.vcd
+ACTIVITY.compact := build/binner_compact/activity/workload.vcd
 POWER_LIMITS.1100 :=
 POWER_LIMITS.low_power := --max-cells workload=9.9 --max-cells idle=1.15
 POWER_LIMITS.gated := --max-cells workload=9.9 --max-cells idle=1.0
 POWER_LIMITS.saturate := $(POWER_LIMITS.gated)
+# the compact part: full load at most release 1.4's, on the same count
+POWER_LIMITS.compact := --max-cells workload=10.508
 # an implementation that is not laid out afresh but made on another's routed
 # database names the goal that makes its layout (scripts/metal_eco.mk)
 LAYOUT.saturate := metal-layout
 DONE.saturate = $(METAL_STAMPS)/gds
+# the abstract that an implementation's must equal: release 1.0's for a part
+# that drops into its slot, the part's own committed one for the compact part
+ABSTRACT.compact := views/binner_compact/binner.lef
 
 # the implementations' own targets
 grade-%:
@@ -135,6 +149,9 @@ gated-%:
 
 saturate-%:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=saturate
+
+compact-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) impl-$* IMPL=compact
 
 ifneq ($(filter $(IMPL),$(IMPLEMENTATIONS)),)
 IMPL_NAME := binner_$(IMPL)
@@ -150,6 +167,7 @@ IMPL_ACTIVITY := $(ACTIVITY.$(IMPL))
 IMPL_POWER_LIMITS := $(POWER_LIMITS.$(IMPL))
 IMPL_COPY := $(COPY.$(IMPL))
 IMPL_DONE = $(or $(DONE.$(IMPL)),$(IMPL_DIR)/flow/stamps/gds)
+IMPL_ABSTRACT := $(or $(ABSTRACT.$(IMPL)),views/binner.lef)
 
 IMPL_SYNTH := $(IMPL_DIR)/synth/binner.v
 IMPL_SDC := $(IMPL_DIR)/binner.sdc
@@ -230,23 +248,24 @@ impl-check-floorplan: impl-place
 # views: the abstract must equal release 1.0's, and the timing models are
 # committed in a folder of the implementation
 IMPL_VIEWS_MAKE = $(IMPL_MAKE) VIEWS_ODB=$(IMPL_RESULTS)/6_final.odb VIEWS_DIR=$(IMPL_VIEWS) \
-	VIEWS_CHECK_FROM=$(IMPL_VIEWS_COMMITTED) VIEWS_CHECK_LEF=views/binner.lef
+	VIEWS_CHECK_FROM=$(IMPL_VIEWS_COMMITTED) VIEWS_CHECK_LEF=$(IMPL_ABSTRACT)
 
 impl-views: impl-layout
 	$(IMPL_VIEWS_MAKE) views
 	$(MAKE) --no-print-directory impl-abstract
 
 impl-abstract:
-	@if cmp -s $(IMPL_VIEWS)/binner.lef views/binner.lef; then \
-	  echo "PASS abstract of $(IMPL_NAME): $(IMPL_VIEWS)/binner.lef equals release 1.0's views/binner.lef"; \
+	@if cmp -s $(IMPL_VIEWS)/binner.lef $(IMPL_ABSTRACT); then \
+	  echo "PASS abstract of $(IMPL_NAME): $(IMPL_VIEWS)/binner.lef equals the committed $(IMPL_ABSTRACT)"; \
 	else \
-	  diff views/binner.lef $(IMPL_VIEWS)/binner.lef | head -20; \
-	  echo "FAIL abstract of $(IMPL_NAME): it differs from release 1.0's views/binner.lef"; exit 1; \
+	  diff $(IMPL_ABSTRACT) $(IMPL_VIEWS)/binner.lef | head -20; \
+	  echo "FAIL abstract of $(IMPL_NAME): it differs from the committed $(IMPL_ABSTRACT)"; exit 1; \
 	fi
 
 impl-views-commit: impl-views
 	mkdir -p $(IMPL_VIEWS_COMMITTED)
 	cp $(foreach corner,$(VIEWS_CORNERS),$(IMPL_VIEWS)/binner_$(corner).lib) $(IMPL_VIEWS_COMMITTED)/
+	$(if $(ABSTRACT.$(IMPL)),cp $(IMPL_VIEWS)/binner.lef $(IMPL_ABSTRACT))
 
 # own checks on the implementation's layout, with the bench and power runs at its clock
 impl-own-checks: impl-layout $(IMPL_DESIGN)
@@ -269,6 +288,11 @@ impl-power-one-rail: impl-layout $(IMPL_DESIGN)
 impl-picture: impl-layout
 	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/6_final.def
 	convert $(IMPL_DIR)/flow/pictures/6_final.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/6_final_640.png
+
+# picture of the implementation's placement, for judging a floorplan
+impl-place-picture: impl-place
+	$(IMPL_MAKE) picture PICTURE_DEF=$(IMPL_RESULTS)/3_place.def
+	convert $(IMPL_DIR)/flow/pictures/3_place.png -resize 640x -colors 256 $(IMPL_DIR)/flow/pictures/3_place_640.png
 
 # the clock tree by class: the tree above the gates, the gates and the trees
 # below them in three colours over the dimmed layout, with a caption beside it
