@@ -151,9 +151,9 @@ all: gds
 SIGNOFF_FLAGS ?=
 
 # release 1.0, the change after it, the speed grade, the power-recovered part,
-# the register-gated part and its metal-only change, each with the project's
-# own checks
-signoff: all views eco-views grade-views low-power-views gated-views saturate-views
+# the register-gated part, its metal-only change and the compact part, each
+# with the project's own checks
+signoff: all views eco-views grade-views low-power-views gated-views saturate-views compact-views
 	status=0; \
 	signoff run signoff/binner.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -167,6 +167,8 @@ signoff: all views eco-views grade-views low-power-views gated-views saturate-vi
 	$(MAKE) --no-print-directory gated-own-checks || status=1; \
 	signoff run signoff/binner_saturate.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory saturate-own-checks || status=1; \
+	signoff run signoff/binner_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
@@ -183,7 +185,7 @@ include scripts/grade.mk
 power-one-rail-all:
 	status=0; \
 	for goal in power-one-rail eco-power-one-rail grade-power-one-rail low-power-power-one-rail \
-	  gated-power-one-rail saturate-power-one-rail; do \
+	  gated-power-one-rail saturate-power-one-rail compact-power-one-rail; do \
 	  $(MAKE) --no-print-directory $$goal || status=1; \
 	done; \
 	exit $$status

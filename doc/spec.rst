@@ -2856,3 +2856,161 @@ master, output net or function over its input nets differs from its line, if
 its output drives no load or has a second driver, or if an input sits on
 another group's tie net. It was seen to fail with one function inverted in the
 list and with one used spare left out of it.
+
+Compact part
+------------
+
+The compact part ``binner_compact`` is release 1.5's function, the
+register-gated copy with the patches of ``eco/saturate`` applied after those
+of ``eco/gated``, synthesized with the register-gated part's settings at
+1,000 ps and laid out afresh for a square slot, smaller than release 1.0's
+3:2 one. It is a seventh configuration beside the released parts, which stay
+as they are. Its limits (``signoff/binner_compact.limits.toml``) are release
+1.0's without the outline, and its configuration
+(``signoff/binner_compact.toml``) adds the die area and the margins and
+first-write latency of the register-gated part as goals. The flow
+configuration ``flow/binner_compact.mk`` is the register-gated part's with the
+outline, macro placement and pins of this section. The part carries spare
+groups as release 1.4 does, so it can take metal-only changes too, and has an
+abstract and timing models of its own.
+
+Outline
+~~~~~~~
+
+The die is square, with the core four rows (1.08 um) inside it on every side
+as in release 1.0, and both on the placement grid. It was sized at the part's
+first synthesis, so that the synthesized cells counted with their scan flops,
+the spare groups and the ten macros fill 62% of the core. With 6,356.8 um2 of
+cells, 39 spare groups of 2.231 um2 (87.0 um2) and 2,422.7 um2 of macros,
+8,866.5 um2 in all, the core side ``s`` solves ``s^2 = 8,866.5 / 0.62``, or
+119.59 um. Rounded to a whole number of row pairs (0.54 um), as release 1.0's
+was, it is either 221 pairs (119.34 um, 62.26%) or 222 pairs (119.88 um,
+61.70%), and the nearer to 62% is taken.
+
+.. list-table:: Outline against release 1.0's
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - compact part
+   * - die
+     - 157.950 x 105.300 um, 16,632 um2
+     - 121.500 x 121.500 um, 14,762 um2 (11.2% less)
+   * - core
+     - 155.790 x 103.140 um, 16,068 um2
+     - 119.340 x 119.340 um, 14,242 um2
+   * - utilization at sizing
+     - 54.03%
+     - 62.26%
+
+The floorplan step reports the figure against the 62% and the aspect ratio,
+and the floorplan check holds the outline to these numbers. Sign-off holds
+the die area to 14,750 to 14,775 um2 as a goal.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0 puts the eight tail banks in two rows of four in the east third.
+At this size four banks side by side with a 6 um channel each take 57 um of a
+119 um core, so the bank field would take half the width, and the warp units,
+setup, the triangle queue and coverage would share the other half at about
+three quarters of its free area. In release 1.4's layout 1,559 um2 of the
+6,845 um2 of placed cells lie east of the banks' west edge, 23%, which at the
+part's mean density needs a field of about 40 um.
+
+A tail bank is 33.6 um tall, and three fit one above another in the 119.3 um
+of the core with 9.2 um between them. The banks therefore stand in three
+columns against the east core edge:
+
+.. list-table:: Macro positions of the compact part (lower left corner)
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+   * - X table, Y table
+     - 21.735
+     - 82.032, 27.360
+   * - banks 0 to 2 (western column, south to north)
+     - 81.207
+     - 1.104, 43.968, 86.784
+   * - banks 3 to 5 (middle column, south to north)
+     - 95.607
+     - 1.104, 43.968, 86.784
+   * - banks 6 and 7 (eastern column, south and north)
+     - 112.023
+     - 1.104, 86.784
+
+The eastern column holds two banks, against the south and north core edges,
+so that the list and free-chunk pins keep a band of 50 um between them, where
+the output and free-chunk queues sit, as in release 1.0. The field takes the
+east 39 um of the core, and the logic west of it 80 um. Every bank is unrotated
+and has its pins on its west edge on M4, on the tracks as in section Macros.
+The channel west of the middle column is 6 um (``BANK_CHANNEL``), as in release
+1.0. The one west of the eastern column is 8 um (``EAST_CHANNEL``) because it
+also opens into the band of the queues. The western column faces the logic
+field. The 9.2 um gaps between banks of a column let the rows and the M2 and M4
+tracks through from the field to the band. The warp tables keep their places by
+fractions of the die, with their east edges at 30% of its width and the X and Y
+tables centred at 70% and 25% of its height. The monitor keep-out is centred at
+35% of the width and 40% of the height, at 36.525 to 48.525 um by 42.600 to
+54.600 um. Rows stop 1 um short of every macro (``MACRO_ROWS_HALO_X`` and
+``_Y``), and each SRAM's grid has a 0.5 um halo.
+
+Pins
+~~~~
+
+Every pin keeps its side, layer and size from release 1.0's abstract, and each
+edge keeps that abstract's order, so that the top's routes to the block keep
+theirs. The pins of an edge are spread evenly over its span, each at the middle
+of its share and on the nearest track of its layer.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span (um)
+     - pitch (um)
+   * - west (M4)
+     - 66 ``vtx_*``
+     - 1.080 to 120.420, the core
+     - 1.808
+   * - east (M4)
+     - 156 ``lst_*`` and ``fc_*``
+     - 35.704 to 85.784, between the eastern column's banks, 1 um clear
+     - 0.321
+   * - south (M5)
+     - 127 AXI4-Lite, clock, reset and scan pins
+     - 1.080 to 120.420, the core
+     - 0.940
+   * - north
+     - none
+     -
+     -
+
+The east pitch is the smallest, 6.7 M4 tracks, against 0.21 um (4.4 tracks)
+on average in release 1.0's band.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's (section Power grid) on the new outline: the same
+layers, widths and pitches, with the offsets counted from the core's corner,
+which gives 11 straps of each rail on M7, M8 and M9 (VDD on M9 at 5.88 to
+113.88 um, VSS at 2.68 to 110.68 um). The block draws release 1.4's power in
+11% less area, so the current under each M9 strap pair rises by about the
+same fraction, while the distance from any cell to the nearest M9 strap of
+each rail stays within half the 10.8 um pitch. Release 1.4's drop on the
+full-load window was 1.06% on VDD and 1.17% on VSS, so the plan expects about
+1.2 to 1.35% and keeps the pitches. Sign-off's ``ir`` on the first full layout
+decides it.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built as in the register-gated part (section Clock trees):
+SRAM clock gates off the tree while it is built and hung on leaves after,
+leaves aimed at 80 ps of slew, and ``axi_clk`` delayed at its port until its
+mean arrival at the slow corner lies within 10 ps of that of ``clk``. The
+clock pins stay on the south edge, now 121.5 um wide.

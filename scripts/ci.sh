@@ -10,6 +10,7 @@ placed=build/flow/results/3_place
 grade_placed=build/binner_1100/flow/results/3_place
 low_power_placed=build/binner_low_power/flow/results/3_place
 gated_placed=build/binner_gated/flow/results/3_place
+compact_placed=build/binner_compact/flow/results/3_place
 status_dir=build/ci
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
@@ -35,6 +36,7 @@ grade_steps=(grade-function grade-place grade-floorplan grade-early)
 low_power_steps=(low-power-place low-power-floorplan low-power-early)
 gated_steps=(gated-bench gated-lockstep gated-place gated-floorplan gated-early)
 saturate_steps=(saturate-unit saturate-extra saturate-bench saturate-lockstep)
+compact_steps=(compact-place compact-floorplan compact-early)
 
 bench_group() {
   step model python3 model/test_model.py
@@ -89,15 +91,22 @@ saturate_group() {
   step saturate-lockstep make saturate-lockstep LOCKSTEP_CYCLES=50000 LOCKSTEP_SEEDS="1 2"
 }
 
+# the compact part: its own synthesis, floorplan and placement
+compact_group() {
+  step compact-place make compact-place NUM_CORES=4
+  step compact-floorplan make compact-check-floorplan NUM_CORES=4
+  step compact-early signoff run signoff/binner_compact.toml --early $compact_placed.def
+}
+
 start=$SECONDS
 
 # the patched copies are shared by the eco, grade and power groups, so they
 # are made first
-make eco-src gated-src metal-src grade-design low-power-design gated-design > "$status_dir/copy.log" 2>&1 \
+make eco-src gated-src metal-src grade-design low-power-design gated-design compact-design > "$status_dir/copy.log" 2>&1 \
   || { cat "$status_dir/copy.log"; echo "ci: the patched copies were not made"; }
 
 pids=()
-for group in bench eco layout grade low_power gated saturate; do
+for group in bench eco layout grade low_power gated saturate compact; do
   ${group}_group > "$status_dir/$group.log" 2>&1 &
   pids+=($!)
 done
@@ -105,12 +114,12 @@ for pid in "${pids[@]}"; do
   wait "$pid"
 done
 cat "$status_dir/bench.log" "$status_dir/eco.log" "$status_dir/layout.log" "$status_dir/grade.log" \
-  "$status_dir/low_power.log" "$status_dir/gated.log" "$status_dir/saturate.log"
+  "$status_dir/low_power.log" "$status_dir/gated.log" "$status_dir/saturate.log" "$status_dir/compact.log"
 
 passed=0
 failed=0
 for name in "${bench_steps[@]}" "${eco_steps[@]}" "${layout_steps[@]}" "${grade_steps[@]}" \
-  "${low_power_steps[@]}" "${gated_steps[@]}" "${saturate_steps[@]}"; do
+  "${low_power_steps[@]}" "${gated_steps[@]}" "${saturate_steps[@]}" "${compact_steps[@]}"; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else

@@ -136,6 +136,9 @@ DONE.saturate = $(METAL_STAMPS)/gds
 # the abstract that an implementation's must equal: release 1.0's for a part
 # that drops into its slot, the part's own committed one for the compact part
 ABSTRACT.compact := views/binner_compact/binner.lef
+# own checks that an implementation adds: the compact part runs the bench from
+# random starts on its copy
+MORE_CHECKS.compact := compact-random-start
 
 # the implementations' own targets
 grade-%:
@@ -269,7 +272,7 @@ impl-views-commit: impl-views
 
 # own checks on the implementation's layout, with the bench and power runs at its clock
 impl-own-checks: impl-layout $(IMPL_DESIGN)
-	$(IMPL_VIEWS_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) impl-abstract" \
+	$(IMPL_VIEWS_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) impl-abstract $(MORE_CHECKS.$(IMPL))" \
 	  CHECKS_DIR=$(IMPL_DIR)/checks CHECKS_RESULTS=$(IMPL_RESULTS) CHECKS_DESIGN=$(IMPL_DESIGN) \
 	  BENCH_DIR=$(IMPL_COPY)/tb XPROP_NETLIST=$(IMPL_SYNTH) POWER_PLUSARGS=$(IMPL_BENCH_PERIOD) POWER_LIMITS="$(IMPL_POWER_LIMITS)" \
 	  CHECK_DEF=$(IMPL_RESULTS)/6_final.def CHECK_NETLIST=$(IMPL_SYNTH) CHECK_AFTER=$(IMPL_DONE)

@@ -7,7 +7,7 @@ RANDOM_START_TESTS := workload six_bin quarter idle random:seed=1 config boundar
 random_start_runs = $(foreach seed,$(RANDOM_START_SEEDS),$(foreach test,$(RANDOM_START_TESTS), \
   "+test=$(subst :, +,$(test)) +verilator+rand+reset+2 +verilator+seed+$(seed)"))
 
-.PHONY: random-start eco-random-start gated-random-start saturate-random-start
+.PHONY: random-start eco-random-start gated-random-start saturate-random-start compact-random-start
 
 random-start:
 	BENCH_WORK=build/tb/random_start tb/run.sh verilator $(random_start_runs)
@@ -20,3 +20,7 @@ gated-random-start: $(GATED_SRC)/design.json
 
 saturate-random-start: $(METAL_SRC)/design.json
 	DESIGN=$< BENCH_WORK=$(METAL_COPY)/random_start tb/run.sh verilator $(random_start_runs)
+
+# the compact part's RTL is the saturating copy, run in a folder of its own
+compact-random-start: $(METAL_SRC)/design.json
+	DESIGN=$< BENCH_WORK=build/binner_compact/random_start tb/run.sh verilator $(random_start_runs)
