@@ -353,7 +353,9 @@ the block's own grid then takes 1.05% on ``VDD`` (7.33 mV) and 1.15% on
 ``VSS`` (8.08 mV) in every 1.0 GHz layout, and 1.15% and 1.26% in the grade
 (sign-off of ``power`` and ``ir`` in run 17, the release run of release 1.4).
 That leaves the top 0.95% and 0.85% for its grid up to the block's pins, and
-0.74% on ``VSS`` for the grade. Before release 1.4 these notes gave 1.06% and
+0.74% on ``VSS`` for the grade. Sign-off's power and drop count the
+internal power of every standard-cell arc twice (section Power), which puts
+the drop on the high side. Before release 1.4 these notes gave 1.06% and
 1.17%, reckoned on the whole workload run, and before release 1.3 0.34% and
 0.36%, on Liberty's SRAM power alone. The drop is an estimate, because the
 SRAM power in it comes from their typical-only Liberty views.
@@ -361,54 +363,137 @@ SRAM power in it comes from their typical-only Liberty views.
 Power
 -----
 
-.. list-table:: Power at TT (run 5, commit a36388d, the project's power check on the final netlist)
+Power is reckoned at TT by the timing tool's power engine on the final
+netlist, with the layout flow's parasitics and the activity of a testbench
+window. Every arc of the kit's standard cells has an internal-power table on
+``VDD`` and one on ``VSS``. Each table holds the arc's whole internal energy,
+and the engine adds the two, so the project's power check (``make
+check-power``) counts standard-cell internal power twice. The check, its
+targets and the share limits below stay on that count, because the targets
+were set on it. ``make power-one-rail`` (``make power-one-rail-all`` for every
+layout) repeats the same windows on copies of the TT libraries that keep the
+``VDD`` tables only, which counts each arc's internal energy once. That is the
+power that the supply delivers. Leakage is counted once either way, and the
+SRAM figures do not depend on the count.
+
+.. list-table:: Power at TT of release 1.0 (run 5, commit a36388d, the project's power check on the final netlist; counted once, run 19)
    :header-rows: 1
 
    * - activity (testbench run)
-     - total (mW)
+     - total, both tables (mW)
      - SRAMs (mW, estimate)
-     - standard cells (mW)
-     - standard cells, share of full load
+     - standard cells, both tables (mW)
+     - standard cells, counted once (mW, run 19)
+     - standard cells, share of full load (both tables)
      - the specification's limit on that share
    * - full load (``test=workload``)
      - 29.847
      - 18.837
      - 11.010
+     - 7.942
      - 1.000
      -
    * - quarter rate (``test=quarter``)
      - 9.660
      - 5.756
      - 3.904
+     - 2.794
      - 0.355
      - 0.40
    * - idle (``test=idle``)
      - 2.643
      - 1.289
      - 1.354
+     - 0.951
      - 0.123
      - 0.15
+
+The total is block power, the ten SRAMs and the standard cells, with the
+standard cells on both tables. Run 5 was not repeated with one table. The
+counted-once column comes from run 19, the release run of release 1.5
+(commit 6f6292b), on release 1.0's layout, and run 19 recorded no total
+counted once. That layout is run 5's. Runs 6 and 7 found its routed database
+identical to run 5's, the clean-checkout runs since (9, 10, 12, 14, 17 and
+19) rebuilt it with the same DEF digest (3e5d1527), and run 19's figures on
+both tables equal run 5's. Run 7, the clean-checkout sign-off of release 1.0
+(commit 2c3a53f), gave the same figures as run 5. Counted once, the shares of
+full load move by at most 0.005 (run 19).
 
 The SRAM figures rest on the typical-only SRAM views, which charge their
 clock energy on every edge that reaches the macro, and so do the totals. Each
 SRAM clock is gated in its wrapper, so a macro draws clock power only in the
 cycles of its accesses. At idle the SRAM figure is the leakage of the ten
-macros alone. The standard-cell figures use the activity of the testbench on
-the routed netlist with the layout flow's parasitics.
+macros alone.
 
 Each vertex run is measured from the first vertex accepted to the last, which
 for full load is 4,934.5 to 7,333.5 ns of the run, with a vertex taken in every
 cycle. The top should budget with the full-load row, because the block draws
-that power for as long as primitive assembly sends one vertex per cycle. Run 7,
-the clean-checkout sign-off of release 1.0 (commit 2c3a53f), gave the same
-figures as run 5.
+that power for as long as primitive assembly sends one vertex per cycle, and
+with the standard cells counted once, because that is what the supply
+delivers. A block budget is then the SRAM figure plus the counted-once
+standard-cell figure. On both tables standard-cell power reads about 39% above
+the counted-once figure at full load (11.010 against 7.942 mW), and a budget
+taken from that count would be too large by as much. The figures on both
+tables remain those on which the power targets and share limits are held
+(*DUGITE-BIN specification*, section Power-recovered part).
 
 The sign-off command reports 16.783 mW (SRAMs 12.460 mW, standard cells
-4.324 mW) for the same ``test=workload`` run of run 7. It sets no window and
-averages over the whole run (0 to 8,764.5 ns), in which reset, configuration
-loading and the drain after the last vertex draw less than binning does. That
-figure is therefore not a budget. Over the same whole run the project's power
-check gives 16.830 mW.
+4.324 mW) for the same ``test=workload`` run of run 7, with both tables. It
+sets no window and averages over the whole run (0 to 8,764.5 ns), in which
+reset, configuration loading and the drain after the last vertex draw less
+than binning does. That figure is therefore not a budget. Over the same whole
+run the project's power check gives 16.830 mW.
+
+The later releases' standard-cell power is given below by both counts, each
+on its own layout, which run 19 found unchanged. Release 1.5's figures equal
+those of run 18, and the figures on both tables equal those of the runs named
+in each release's section.
+
+.. list-table:: Standard-cell power at TT of releases 1.1 to 1.5 (mW, run 19, commit 6f6292b)
+   :header-rows: 1
+
+   * - release (configuration)
+     - full load, both tables
+     - full load, counted once
+     - quarter rate, both tables
+     - quarter rate, counted once
+     - idle, both tables
+     - idle, counted once
+   * - 1.1 (``binner_chunk_wait``)
+     - 11.015
+     - 7.946
+     - 3.907
+     - 2.797
+     - 1.357
+     - 0.954
+   * - 1.2 (``binner_1100``, at 1,100 MHz)
+     - 12.698
+     - 9.149
+     - 4.623
+     - 3.289
+     - 1.730
+     - 1.195
+   * - 1.3 (``binner_low_power``)
+     - 10.577
+     - 7.663
+     - 3.671
+     - 2.639
+     - 1.178
+     - 0.826
+   * - 1.4 (``binner_gated``)
+     - 10.508
+     - 7.635
+     - 3.489
+     - 2.539
+     - 0.863
+     - 0.646
+   * - 1.5 (``binner_saturate``)
+     - 10.509
+     - 7.635
+     - 3.490
+     - 2.539
+     - 0.864
+     - 0.646
 
 Monitor keep-out
 ----------------
@@ -598,7 +683,8 @@ here (run 9, ``runs/run09_release11.rst``).
 - Setup at SS is +37.2 ps, on the new counter (release 1.0: +40.1 ps); hold at
   FF is +9.6 ps on the same path as in release 1.0. Block power at TT moves by
   under 0.01 mW (29.852, 9.663 and 2.647 mW at full load, quarter rate and
-  idle, estimates).
+  idle, estimates, run 9), with the standard cells on both tables. Section
+  Power gives standard-cell power by both counts.
 
 Release 1.2
 -----------
@@ -626,8 +712,9 @@ function. For the top it changes only the following (run 11,
 - The scan chains are the grade's own: 87 flops on chain 0 and 1,309 on each
   of chains 1 to 7. A full load takes 1,309 shift cycles, 13.09 us at 10 ns.
 - Block power at TT at 1,100 MHz is 33.3, 10.8 and 3.0 mW at full load,
-  quarter rate and idle (estimates), against 29.9, 9.7 and 2.6 mW for release
-  1.1 at 1,000 MHz.
+  quarter rate and idle (estimates, run 11), against 29.9, 9.7 and 2.6 mW
+  for release 1.1 at 1,000 MHz, with the standard cells on both tables.
+  Section Power gives standard-cell power by both counts.
 
 Release 1.3
 -----------
@@ -652,7 +739,8 @@ specification*, section Power-recovered part), with release 1.1's function at
 - The scan chains are the part's own: 87 flops on chain 0 and 1,309 on each of
   chains 1 to 7. A full load takes 1,309 shift cycles, 13.09 us at 10 ns.
 - Block power at TT is 29.4, 9.4 and 2.5 mW at full load, quarter rate and
-  idle (estimates), with 10.58, 3.67 and 1.18 mW in the standard cells.
+  idle (estimates, run 13), with the standard cells on both tables. Section
+  Power gives standard-cell power by both counts.
 - The drop with the SRAMs at their stated figures is 1.15% on the worst rail
   on the full-load window, as for releases 1.0 and 1.1 (section Supplies).
 
@@ -681,8 +769,8 @@ changes only the following (runs 15 and 16).
   low and outputs open, for a later change in the metal layers alone. The top
   must keep them in its netlist and not optimize them away.
 - Block power at TT on the full-load window is 29.3, 9.2 and 2.2 mW at full
-  load, quarter rate and idle (estimates), with 10.51, 3.49 and 0.86 mW in
-  the standard cells.
+  load, quarter rate and idle (estimates), with the standard cells on both
+  tables. Section Power gives standard-cell power by both counts.
 - The drop with the SRAMs at their stated figures is 1.05% on ``VDD`` and
   1.15% on ``VSS`` (section Supplies).
 
@@ -714,4 +802,5 @@ the following (runs 18 and 19, ``runs/run18_saturate.rst`` and
 - The netlist holds 683 unused spare cells in the 39 groups, tied and fixed,
   and 19 in use, named in the same ``spare_*`` form. The top must keep all of
   them in its netlist.
-- Block power and drop are release 1.4's within their precision.
+- Block power and drop are release 1.4's within their precision, and so is
+  standard-cell power by either count (section Power).
