@@ -27,24 +27,18 @@ proc draw {picture_file} {
     draw_clock_tree $picture_file
     return
   }
+  if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    draw_change $picture_file
+    return
+  }
   if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     foreach pattern $::env(PICTURE_HIGHLIGHT) {
       select -type Inst -name $pattern -highlight 0
     }
   }
-  # nets of a change, in a second colour; a close view then keeps the wires
-  set nets ""
-  if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
-    set nets_file [open $::env(PICTURE_NETS)]
-    set nets [split [string trim [read $nets_file]] "\n"]
-    close $nets_file
-    foreach name $nets {
-      select -type Net -name $name -highlight 1
-    }
-  }
   gui::fit
   set area [zoom_area]
-  # a close view shows cells, and only the change's wires
+  # a close view shows cells without their wiring
   if {$area ne ""} {
     gui::set_display_controls "Nets/*" visible false
   }
@@ -100,6 +94,85 @@ proc zoom_area {} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 / double($unit) - $margin}] [expr {$y0 / double($unit) - $margin}] \
                [expr {$x1 / double($unit) + $margin}] [expr {$y1 / double($unit) + $margin}]]
+}
+
+# with PICTURE_NETS, the used spares of a metal-only change (PICTURE_HIGHLIGHT,
+# named spare_<region>_<group>_<function>) and its rerouted nets in strong
+# colours over the base wiring in grey, with each spare group labelled
+proc draw_change {picture_file} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+
+  # dimmed base
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls "Layers/[$layer getName]" color "#50505040"
+    }
+  }
+  # implants and wells would fill every row in their own colours, and the
+  # outlines of the cells would drown the one-pixel wires of the change
+  gui::set_display_controls "Layers/Implant/*" visible false
+  gui::set_display_controls "Layers/Other/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Labels" visible true
+
+  # used spares by group
+  set groups [dict create]
+  foreach name $::env(PICTURE_HIGHLIGHT) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "PICTURE_HIGHLIGHT: no instance $name"
+    }
+    if {![regexp {^spare_(.+)_([0-9]+)_[a-z0-9]+(_[0-9]+)?$} $name -> region group]} {
+      error "PICTURE_HIGHLIGHT: $name is not named as a spare cell"
+    }
+    gui::highlight_inst $name 0
+    dict lappend groups "$region $group" $inst
+  }
+
+  set nets_file [open $::env(PICTURE_NETS)]
+  set nets [split [string trim [read $nets_file]] "\n"]
+  close $nets_file
+  foreach name $nets {
+    gui::highlight_net $name 1
+  }
+
+  # a spare is a few pixels at the documents' width, so a square marks it, and
+  # each group is labelled above its used spares
+  dict for {label insts} $groups {
+    set box {}
+    foreach inst $insts {
+      set bbox [$inst getBBox]
+      gui::add_label [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $unit}] \
+        [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $unit}] "\u25a0" center green 14
+      if {$box eq ""} {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      } else {
+        set box [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
+                      [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    gui::add_label [expr {($x0 + $x1) / 2.0 / $unit}] [expr {$y1 / double($unit) + 0.4}] \
+      "spare group $label ([llength $insts] used)" "bottom center" white 20
+  }
+
+  set area [zoom_area]
+  if {$area eq ""} {
+    error "PICTURE_NETS: no PICTURE_ZOOM for the view of the change"
+  }
+  lassign $area x0 y0 x1 y1
+
+  # legend
+  set margin [expr {0.05 * ($x1 - $x0)}]
+  set y [expr {$y0 - $margin}]
+  gui::add_label $x0 $y "\u25a0 [llength $::env(PICTURE_HIGHLIGHT)] used spares in [dict size $groups] groups" \
+    "left center" green 20
+  gui::add_label [expr {($x0 + $x1) / 2.0}] $y "\u2501 [llength $nets] rerouted nets" "left center" yellow 20
+
+  # saved at twice the documents' width, as the highlights are one pixel wide
+  save_image -area [list $x0 [expr {$y0 - 2 * $margin}] $x1 $y1] -width 1280 $picture_file
 }
 
 # with PICTURE_CLOCK, the clock tree in three classes, traced from the clock

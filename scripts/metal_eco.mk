@@ -76,8 +76,9 @@ metal-run-final:
 metal-run-gds:
 	$(METAL_ORFS) do-gds
 
-# picture of the change: the used spares and the changed nets over the layout,
-# with 6 um around them; the 640-pixel copy is that of doc/images
+# picture of the change, with 6 um around it: the used spares (green) and the
+# changed nets (yellow) over release 1.4's wiring in grey, each spare group
+# labelled. The 640-pixel copy is that of doc/images
 METAL_PICTURES := build/$(METAL_NAME)/pictures
 
 .PHONY: metal-picture
