@@ -112,11 +112,13 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 
 CHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
 CHECK_AFTER ?= $(STAMPS)/place
+# outline targets of the check, release 1.0's unless the part is named
+CHECK_PART ?= release
 
 check-floorplan: $(CHECK_AFTER)
 	rm -f $(OBJECTS)/vars.*
 	$(ORFS) vars
-	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_NETLIST=$(abspath $(CHECK_NETLIST)) \
+	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_NETLIST=$(abspath $(CHECK_NETLIST)) CHECK_PART=$(CHECK_PART) \
 		FLOW_VARS=$(abspath $(OBJECTS)/vars.tcl) \
 		$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
 

@@ -13,7 +13,9 @@ L3 was closed. A reading of release 1.3 added V1 to V4, and a reading of the
 register-gated part's first layout (run 15) added W1 to W5. A reading of the
 register-gated part's plan, against its first layout and sign-off, added K1 to
 K9. The request for release 1.5 added E1 to E3, and a reading of its
-metal-only change against run 18 added E4 to E10. Each row gives the
+metal-only change against run 18 added E4 to E10. The request for the
+compact part added F1 to F3, and a reading of its plan against its first
+placement and global route added F4 onwards. Each row gives the
 failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -835,8 +837,8 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        which the layout tool offers and OpenROAD's Tcl does not, so the check
        stops there when OpenROAD runs it.
      - low
-     - None. The Makefile runs it in the layout tool, where it passes on
-       every layout, so no verdict depends on it.
+     - Closed under F2. At release 1.5 the Makefile ran it in the layout tool,
+       where it passed on every layout, so no verdict depended on it.
      - own floorplan check of every layout
    * - E10 the router and the held layers
      - The router moves neighbouring wires and clock trunks on an ordinary
@@ -847,6 +849,41 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        the two DEFs net by net found all 42,985 unchanged nets identical in
        wiring and pins, and no new wiring above M4.
      - sign-off ``frozen`` (layers M5 to M9 and V4 to V8, clock tree)
+   * - F1 how the power figures count, for the integrator
+     - The integration notes' Power section and the README's power rows count
+       both internal-power tables of every arc, twice the internal energy that
+       the supply delivers, and did not say so. A top that budgets from them
+       budgets about a quarter too much standard-cell power.
+     - low
+     - Closed in the documents. The integration notes state the count, give
+       run 19's figures with each arc's internal energy counted once beside
+       run 5's table and every release's rows, and name the single count as
+       the figure a top budgets with, because it is what the supply delivers.
+       The targets and the own check stay on the count they were set on.
+     - ``make power-one-rail-all`` (run 19)
+   * - F2 the floorplan check needs the layout tool
+     - ``flow/check_floorplan.tcl`` read special vias with ``getViaBoxes``
+       (E9), which OpenROAD's Tcl lacks, so the check ran under one tool
+       alone, against the requirements' paragraph on tools.
+     - low
+     - Closed. The check takes each special via's boxes from its tech or
+       block via, offset by the shape's origin, and gives the same lines under
+       OpenROAD and the layout tool on the compact part's placement and on
+       the final layouts of releases 1.0, 1.4 and 1.5. The new boxes equal the
+       old call's on every special via of two layouts (63,743 and 55,178).
+       Under OpenROAD it failed on a placement with two supply vias put inside
+       the keep-out, as the layout tool's run did.
+     - own floorplan check under both tools
+   * - F3 the picture of the change
+     - In the picture of release 1.5's change, release 1.4's layers were drawn
+       at full strength, so the used spares and the new wiring were hard to
+       pick out.
+     - low
+     - Closed. ``make metal-picture`` draws release 1.4's wiring in grey with
+       the cells hidden, the used spares in green and the changed nets in
+       yellow, and labels each spare group with its count. Every other picture
+       is unchanged pixel for pixel.
+     - ``make metal-picture``, the picture in the Metal-only change section
 
 Assertion faults
 ----------------

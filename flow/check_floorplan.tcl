@@ -1,12 +1,28 @@
 # the flow's settings would replace the inputs of this run, so these are read first
 set def_file $::env(CHECK_DEF)
 set netlist_file $::env(CHECK_NETLIST)
+set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "release"}]
+set pin_order_lef [expr {[info exists ::env(CHECK_PIN_LEF)] ? $::env(CHECK_PIN_LEF) : "views/binner.lef"}]
 source $::env(FLOW_VARS)
 
+# outline of each part
+# Every part but the compact one keeps release 1.0's outline. The compact
+# part's sizing also counts its spare groups, and its die must be square.
+set part_targets {
+  release {die {157.950 105.300} core {1.080 1.080 156.870 104.220} utilization 54.0 aspect {} spares 0}
+  compact {die {121.500 121.500} core {1.080 1.080 120.420 120.420} utilization 62.0 aspect 1.0 spares 1}
+}
+if {![dict exists $part_targets $part]} {
+  puts [format "FAIL  %-22s %s" part "CHECK_PART '$part' is none of {[dict keys $part_targets]}"]
+  puts "floorplan check: 1 failed"
+  exit 1
+}
+set frozen_die [dict get $part_targets $part die]
+set frozen_core [dict get $part_targets $part core]
+set sized_utilization [dict get $part_targets $part utilization]
+set sized_aspect [dict get $part_targets $part aspect]
+
 # floorplan and scan targets
-set frozen_die {157.950 105.300}
-set frozen_core {1.080 1.080 156.870 104.220}
-set sized_utilization 54.0
 set keepout_size 12.0
 set keepout_center {0.35 0.40}
 set keepout_layers {M1 M2 M3 M4}
@@ -83,6 +99,11 @@ verdict settings_top_layer [expr {$::env(MAX_ROUTING_LAYER) == $top_signal_layer
 set die_size [list [um [$die dx]] [um [$die dy]]]
 verdict outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [same_numbers $die_size $frozen_die]}] \
   [format "die %.3f x %.3f um, frozen %s" {*}$die_size $frozen_die]
+if {$sized_aspect ne ""} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  verdict aspect_ratio [expr {abs($aspect - $sized_aspect) <= 0.001}] \
+    [format "die width over height %.4f, sized at %.3f" $aspect $sized_aspect]
+}
 
 # utilization of the synthesized cells with scan flops, and the macros
 set core_x1 [$die xMax]
@@ -118,13 +139,30 @@ while {[gets $netlist line] >= 0} {
   set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 close $netlist
-set utilization [expr {100.0 * $synthesized_area / $core_area}]
+
+# spare groups are placed after synthesis, so they are taken from the layout
+set sized_area $synthesized_area
+set spare_note ""
+if {[dict get $part_targets $part spares]} {
+  set spare_area 0.0
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr spare_cells
+    }
+  }
+  set sized_area [expr {$synthesized_area + $spare_area}]
+  set spare_note [format " with %d spare cells of %.1f um2" $spare_cells $spare_area]
+}
+set utilization [expr {100.0 * $sized_area / $core_area}]
 set core_box [list [um $core_x1] [um $core_y1] [um $core_x2] [um $core_y2]]
 verdict core [same_numbers $core_box $frozen_core] \
   [format "rows span %.3f %.3f %.3f %.3f um" {*}$core_box]
 verdict utilization [expr {[llength $missing] == 0}] \
-  [format "%.1f um2 in a core of %.1f um2, %.2f%% (the outline was sized at %.0f%%)%s" \
-    $synthesized_area $core_area $utilization $sized_utilization \
+  [format "%.1f um2%s in a core of %.1f um2, %.2f%% (the outline was sized at %.0f%%)%s" \
+    $sized_area $spare_note $core_area $utilization $sized_utilization \
     [expr {[llength $missing] ? ", unknown cells [lsort -unique $missing]" : ""}]]
 
 # keep-out
@@ -182,9 +220,15 @@ proc net_shapes {net} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
-          foreach via_box [$sbox getViaBoxes] {
+          set via [$sbox getTechVia]
+          if {$via == "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] via_x via_y
+          foreach via_box [$via getBoxes] {
             lappend shapes [list [[$via_box getTechLayer] getName] \
-              [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+              [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+              [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
           }
         } else {
           lappend shapes [list [[$sbox getTechLayer] getName] \
@@ -281,16 +325,25 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
         lappend high_pins $name
       }
+      set along_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set along_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
       if {[$box xMin] == [$die xMin]} {
         set side left
+        set along $along_y
       } elseif {[$box xMax] == [$die xMax]} {
         set side right
+        set along $along_y
       } elseif {[$box yMin] == [$die yMin]} {
         set side bottom
+        set along $along_x
       } elseif {[$box yMax] == [$die yMax]} {
         set side top
+        set along $along_x
       }
     }
+  }
+  if {$side != ""} {
+    lappend layout_edges($side) [list $along $name]
   }
   set expected ""
   foreach pattern [array names pin_sides] {
@@ -304,6 +357,75 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
+
+# pin order by edge, west and east by y, south and north by x
+set abstract_edges [dict create]
+if {[catch {open $pin_order_lef} lef]} {
+  verdict pin_order 0 "cannot read $pin_order_lef"
+} else {
+  set pin ""
+  set signal 0
+  set width ""
+  set height ""
+  while {[gets $lef line] >= 0} {
+    set words [string map {";" ""} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        set width [lindex $words 1]
+        set height [lindex $words 3]
+      }
+      PIN {
+        set pin [lindex $words 1]
+        set signal 0
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      RECT {
+        if {$pin ne "" && $signal} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          if {$x1 <= 0.0} {
+            dict lappend abstract_edges left [list [expr {($y1 + $y2) / 2.0}] $pin]
+          } elseif {$x2 >= $width} {
+            dict lappend abstract_edges right [list [expr {($y1 + $y2) / 2.0}] $pin]
+          } elseif {$y1 <= 0.0} {
+            dict lappend abstract_edges bottom [list [expr {($x1 + $x2) / 2.0}] $pin]
+          } elseif {$y2 >= $height} {
+            dict lappend abstract_edges top [list [expr {($x1 + $x2) / 2.0}] $pin]
+          }
+        }
+        set pin ""
+      }
+    }
+  }
+  close $lef
+
+  set out_of_order [list]
+  set compared 0
+  foreach edge {left right bottom top} compass {west east south north} {
+    set expected [list]
+    if {[dict exists $abstract_edges $edge]} {
+      set expected [lmap entry [lsort -real -index 0 [lsort -index 1 [dict get $abstract_edges $edge]]] {lindex $entry 1}]
+    }
+    set found [list]
+    if {[info exists layout_edges($edge)]} {
+      set found [lmap entry [lsort -real -index 0 [lsort -index 1 $layout_edges($edge)]] {lindex $entry 1}]
+    }
+    incr compared [llength $found]
+    for {set index 0} {$index < max([llength $expected], [llength $found])} {incr index} {
+      set want [lindex $expected $index]
+      set have [lindex $found $index]
+      if {$want ne $have} {
+        lappend out_of_order [format "%s pin %d is %s where the abstract has %s" $compass [expr {$index + 1}] \
+          [expr {$have eq "" ? "missing" : $have}] [expr {$want eq "" ? "none" : $want}]]
+        break
+      }
+    }
+  }
+  verdict pin_order [expr {$width ne "" && [dict size $abstract_edges] > 0 && [llength $out_of_order] == 0}] \
+    "$compared signal pins against $pin_order_lef, [llength $out_of_order] edges out of order [join $out_of_order {; }]"
+}
+
 set supply_layers [lsort -unique $supply_pins]
 verdict supply_pins [expr {$supply_layers == $supply_pin_layer}] "supply pins on {$supply_layers}"
 verdict top_signal_layer [expr {[llength $high_pins] == 0 && [llength $high_signals] == 0}] \
@@ -332,24 +454,41 @@ foreach inst [$block getInsts] {
 verdict macros [expr {[llength $macros] == 10 && [llength $bad_macros] == 0}] \
   "[llength $macros] macros, [llength $bad_macros] off grid, turned or outside the die [lrange $bad_macros 0 2]"
 
+# A bank's pins are on its west edge, on its east edge when it is mirrored (MY),
+# and the channel on that side is held wherever another macro faces it.
 set narrow [list]
+set narrow_east [list]
+set mirrored 0
 foreach inst $macros {
   if {[[$inst getMaster] getName] != "fakeregfile_128x64"} {
     continue
   }
+  set east_pins [expr {[$inst getOrient] eq "MY"}]
+  incr mirrored $east_pins
   set box [$inst getBBox]
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other == $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
       continue
     }
-    set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
-    if {[$other_box xMax] <= [$box xMin] && $gap < $minimum_channel} {
-      lappend narrow [format "%s %.2f um" [$inst getName] $gap]
+    if {$east_pins} {
+      set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+      if {[$other_box xMin] >= [$box xMax] && $gap < $minimum_channel} {
+        lappend narrow_east [format "%s %.2f um" [$inst getName] $gap]
+      }
+    } else {
+      set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
+      if {[$other_box xMax] <= [$box xMin] && $gap < $minimum_channel} {
+        lappend narrow [format "%s %.2f um" [$inst getName] $gap]
+      }
     }
   }
 }
-verdict bank_channels [expr {[llength $narrow] == 0}] "[llength $narrow] banks with a narrow west channel [lrange $narrow 0 2]"
+set channel_note "[llength $narrow] banks with a narrow west channel [lrange $narrow 0 2]"
+if {$mirrored} {
+  set channel_note "[string trimright $channel_note], [llength $narrow_east] of $mirrored mirrored banks with a narrow east channel [lrange $narrow_east 0 2]"
+}
+verdict bank_channels [expr {[llength $narrow] == 0 && [llength $narrow_east] == 0}] $channel_note
 
 # a used spare against its line of the list: the output drives the listed net,
 # which has a load, and the function over its input nets is the listed one

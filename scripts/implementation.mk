@@ -136,6 +136,8 @@ DONE.saturate = $(METAL_STAMPS)/gds
 # the abstract that an implementation's must equal: release 1.0's for a part
 # that drops into its slot, the part's own committed one for the compact part
 ABSTRACT.compact := views/binner_compact/binner.lef
+# the outline that the floorplan check holds a part to (flow/check_floorplan.tcl)
+CHECK_PART.compact := compact
 # own checks that an implementation adds: the compact part runs the bench from
 # random starts on its copy
 MORE_CHECKS.compact := compact-random-start
@@ -171,6 +173,7 @@ IMPL_POWER_LIMITS := $(POWER_LIMITS.$(IMPL))
 IMPL_COPY := $(COPY.$(IMPL))
 IMPL_DONE = $(or $(DONE.$(IMPL)),$(IMPL_DIR)/flow/stamps/gds)
 IMPL_ABSTRACT := $(or $(ABSTRACT.$(IMPL)),views/binner.lef)
+IMPL_CHECK_PART := $(or $(CHECK_PART.$(IMPL)),release)
 
 IMPL_SYNTH := $(IMPL_DIR)/synth/binner.v
 IMPL_SDC := $(IMPL_DIR)/binner.sdc
@@ -231,7 +234,7 @@ IMPL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	FLOW_DIR=$(IMPL_DIR)/flow FLOW_NETLIST=$(IMPL_SYNTH) FLOW_SDC=$(IMPL_SDC) \
 	FLOW_CONFIG=$(IMPL_CONFIG) FLOW_MORE_INPUTS="constraints/binner.sdc $(IMPL_CONFIG) $(IMPL_MORE_INPUTS) $(IMPL_ACTIVITY)" \
 	FLOW_MORE_ARGS="$(IMPL_MORE_ARGS)" FLOW_SIGNOFF=$(IMPL_SIGNOFF) \
-	SDC_VARS="$(IMPL_SDC_VARS)"
+	SDC_VARS="$(IMPL_SDC_VARS)" CHECK_PART=$(IMPL_CHECK_PART)
 
 impl-layout: impl-synth $(IMPL_DESIGN) $(IMPL_ACTIVITY)
 	$(if $(LAYOUT.$(IMPL)),$(MAKE) --no-print-directory $(LAYOUT.$(IMPL)),$(IMPL_MAKE) all)
