@@ -31,3 +31,8 @@ export EAST_CHANNEL = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)compact_sides.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)compact_place.tcl
 export PIN_ORDER_LEF = $(FLOW_SCRIPTS)../views/binner.lef
+
+# power grid
+# Release 1.0's layers, widths and pitches, with the straps of M7 to M9 centred
+# on the square core.
+export PDN_TCL = $(FLOW_SCRIPTS)compact_pdn.tcl

@@ -1,16 +1,17 @@
 # pins of the compact part
 # Every signal pin keeps the side, layer and size that it has in release 1.0's
 # abstract (PIN_ORDER_LEF), and each edge keeps that abstract's order, so that
-# the top's routes to the block keep theirs. The pins of an edge are spread
-# evenly over its span, each at the middle of its share and on the nearest
-# track of its layer: the west and south edges span the core, the east edge
-# the band between the eastern column's banks (flow/compact_band.tcl).
+# the top's routes to the block keep theirs. A pin goes to its place on release
+# 1.0's edge scaled to the new one, which keeps the clocks near the middle of
+# the south edge rather than at the bank channels, and onto the nearest track
+# of its layer at least two tracks after the pin before it. The west and south
+# edges scale edge to edge, the east edge release 1.0's band between the bank
+# rows to the band between the eastern column's banks (flow/compact_band.tcl).
 source [file dirname [info script]]/compact_band.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 
 # release 1.0's pins: name, layer, rectangle, from its abstract
 set lef [open $::env(PIN_ORDER_LEF)]
@@ -73,22 +74,31 @@ proc nearest_track {layer coordinate horizontal} {
   return [um $best]
 }
 
-set spans [dict create \
-  left [list [um [$core yMin]] [um [$core yMax]]] \
-  right [east_band] \
-  bottom [list [um [$core xMin]] [um [$core xMax]]]]
+# release 1.0's spans: its edges, and its band 1 um clear of the bank rows
+set old_spans [dict create left [list 0.0 $old_height] right {35.704 69.608} bottom [list 0.0 $old_width]]
+proc track_pitch {layer edge} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge eq "bottom" ? [$grid getGridX] : [$grid getGridY]}]
+  return [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+
+set spans [dict create left [list 0.0 [um [$die dy]]] right [east_band] bottom [list 0.0 [um [$die dx]]]]
 set width [um [$die dx]]
 set placed [dict create]
 set count 0
 foreach edge {left right bottom} {
   set entries [lsort -real -index 0 [dict get $edges $edge]]
   lassign [dict get $spans $edge] low high
-  set share [expr {($high - $low) / [llength $entries]}]
+  lassign [dict get $old_spans $edge] old_low old_high
+  set scale [expr {($high - $low) / ($old_high - $old_low)}]
   set previous ""
   set index 0
   foreach item $entries {
     lassign [lindex $item 1] name layer x0 y0 x1 y1
-    set along [expr {$low + ($index + 0.5) * $share}]
+    set along [expr {$low + ([lindex $item 0] - $old_low) * $scale}]
+    if {$previous ne ""} {
+      set along [expr {max($along, $previous + 2 * [track_pitch $layer $edge])}]
+    }
     set pin_width [expr {$x1 - $x0}]
     set pin_height [expr {$y1 - $y0}]
     switch $edge {
@@ -108,8 +118,8 @@ foreach edge {left right bottom} {
         set position $x
       }
     }
-    if {$previous ne "" && $position <= $previous} {
-      utl::error FLW 962 "$name would not follow the pin before it on the $edge edge"
+    if {$previous ne "" && $position <= $previous || $position > $high} {
+      utl::error FLW 962 "$name would not follow the pin before it within the $edge edge's span"
     }
     set previous $position
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
@@ -117,8 +127,8 @@ foreach edge {left right bottom} {
     incr index
     incr count
   }
-  utl::info FLW 963 [format "%d pins on the %s edge from %.3f to %.3f um, %.3f um apart" \
-    [llength $entries] $edge $low $high $share]
+  utl::info FLW 963 [format "%d pins on the %s edge within %.3f to %.3f um, scaled by %.3f" \
+    [llength $entries] $edge $low $high $scale]
 }
 
 foreach bterm [$block getBTerms] {

@@ -107,7 +107,7 @@ MORE_INPUTS.low_power := flow/pins_release.tcl views/binner.lef flow/low_power_p
 MORE_INPUTS.gated := $(MORE_INPUTS.low_power) flow/binner_low_power.mk flow/spare_cells.tcl \
   flow/spare_fixed.tcl flow/spare_regions.tcl
 MORE_INPUTS.compact := $(MORE_INPUTS.gated) flow/binner_gated.mk flow/compact_macros.tcl flow/compact_sides.tcl \
-  flow/compact_place.tcl flow/compact_pins.tcl flow/compact_band.tcl flow/compact_floorplan.tcl
+  flow/compact_place.tcl flow/compact_pins.tcl flow/compact_band.tcl flow/compact_floorplan.tcl flow/compact_pdn.tcl
 # what else the flow is given: the hold repair options of every implementation
 # after release 1.0, and the pricing of power
 MORE_ARGS.1100 := ECO_HOLD_TCL=$(ECO_HOLD_HOOK)
