@@ -36,3 +36,10 @@ export PIN_ORDER_LEF = $(FLOW_SCRIPTS)../views/binner.lef
 # Release 1.0's layers, widths and pitches, with the straps of M7 to M9 centred
 # on the square core.
 export PDN_TCL = $(FLOW_SCRIPTS)compact_pdn.tcl
+
+# placement
+# Release 1.4 placed at 54.6% utilization under a target density of 0.62. At
+# 62.3% the same target spread the cells evenly over the core and lengthened
+# the wires; the same ratio to the utilization, 0.70, lets the placer keep each
+# unit together (specification, section Compact part).
+export PLACE_DENSITY = 0.70
