@@ -884,6 +884,126 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        yellow, and labels each spare group with its count. Every other picture
        is unchanged pixel for pixel.
      - ``make metal-picture``, the picture in the Metal-only change section
+   * - F4 the power target without headroom
+     - The part must stay at or under release 1.4's 10.508 mW at full load on
+       the same count, and release 1.5's function read 10.509 mW on release
+       1.4's layout. At the first global route the part had 931 hold buffers
+       against 705, 1.7% more wire than release 1.4 and a ``clk`` tree 16 ps
+       later.
+     - high
+     - The pins were moved to release 1.0's places scaled to the new edges
+       (F7) and the placement density raised to 0.70, the same ratio to the
+       utilization as release 1.4's. Run 20 reads 10.504 mW at full load,
+       4 uW under the target, and 0.794 mW at idle against 0.863. The same
+       layout at a density of 0.62 read 10.519 mW and failed.
+     - own ``check-power`` of the compact part (run 20)
+   * - F5 the last VSS strap
+     - With release 1.0's strap offsets the east and north core edges lay
+       9.7 um from the last VSS strap on M8 and M9, in the corner with bank 7
+       and the list and free-chunk queues, on the rail that already had the
+       larger drop.
+     - medium
+     - Closed. The M7 to M9 straps are centred on the square core
+       (``flow/compact_pdn.tcl``), so each rail's first and last straps end
+       3.3 um from their edges. Sign-off's drop is 0.91% on VDD and 1.01% on
+       VSS (release 1.4: 1.05% and 1.15%).
+     - sign-off ``ir`` of the compact part (run 20)
+   * - F6 congestion at the bank faces
+     - At the first global route 15 gcell edges exceeded the derated capacity
+       (104% at the worst), five of them on bank 1's pin edge and four over
+       bank 3, and the channels beside the banks were 43 to 46% filled with
+       cells, against 2 to 23% in release 1.4.
+     - medium
+     - With the pins and density of F4 and F7, global routing ends with 13
+       edges over the derated capacity, all with free tracks (release 1.4:
+       17), and detailed routing with no violation after four passes.
+       No blockage was added in the channels.
+     - global and detailed routing of run 20, sign-off ``routing`` and
+       ``drc``
+   * - F7 the clock pins at the bank channels
+     - Spread evenly in release 1.0's order, ``clk`` landed at 106.8 um and
+       ``axi_clk`` at 92.7 um, in the mouths of the bank channels, 16 um and
+       more east of the AXI registers. The ``clk`` skew rose to 31 ps and
+       the worst hold skew at FF to 75.5 ps between banks 3 and 4, which drove
+       the hold buffers of F4.
+     - medium
+     - Closed. Each pin goes to its place on release 1.0's edge scaled to
+       the new one, at least two tracks after the pin before it, in the same
+       order: ``axi_clk`` at 64.764 um and ``clk`` at 72.972 um. The tree step
+       inserted 290 hold buffers against 404, 678 in all against release
+       1.4's 705, and sign-off reads port skews of
+       18.5 ps (``clk``) and 3.1 ps (``axi_clk``) at SS.
+     - sign-off ``clocks`` of run 20, the pin order item of the floorplan
+       check
+   * - F8 the step of the ``axi_clk`` delay
+     - Each delay buffer at the ``axi_clk`` port moves its arrival by about
+       24 ps, more than the window of 20 ps, and the loop stops once
+       ``axi_clk`` is no more than 10 ps early, so it can end late by more
+       than 10 ps without a message.
+     - low
+     - None in the flow, which all parts share. On run 20 the loop ended
+       7.0 ps late at SS by the flow's estimate, and sign-off reads the mean
+       arrivals at the port registers as 220.9 ps (``clk``) and 233.2 ps
+       (``axi_clk``) at SS, 12.3 ps apart, over the specification's 10 ps by
+       2.3 ps and within the 20 ps that the design's plan allows. The
+       part's hold at FF, on an ``axi_clk`` port path, keeps +9.1 ps.
+     - sign-off ``clocks`` and ``slack`` of run 20
+   * - F9 hold at FF on shorter wires
+     - The flow's hold margin of 8 ps leaves 2 ps over sign-off's 6 ps, and
+       shorter wires give less delay to spend.
+     - low
+     - None needed. Sign-off reads +9.1 ps at FF (``s_axi_wdata[8]``).
+     - sign-off ``slack`` and ``goals`` of run 20
+   * - F10 setup at SS
+     - The worst path at the first global route was bank 0's write data at
+       +21.0 ps.
+     - low
+     - None needed. Sign-off reads +35.3 ps at SS, on ``u_tri_setup.zero``.
+     - sign-off ``slack`` and ``goals`` of run 20
+   * - F11 the banks' read-modify-write logic and hit queues
+     - A bank's registers could be placed far from its pins, and its hit
+       queue far from the bank.
+     - none
+     - Checked at the first global route. The banks' registers lie at a
+       median of 2.3 to 3.7 um from their pin edges, and the hit queues 19 to
+       74 um from their banks, no further than in release 1.4.
+     - sign-off ``slack`` of run 20
+   * - F12 the keep-out and the warp and setup path
+     - The keep-out at 36.5 to 48.5 by 42.6 to 54.6 um lies beside the warp
+       tables' east edges (36.365 um).
+     - none
+     - Checked at the first global route. The tables share no height with
+       it, and the worst triangle setup path runs clear of it.
+     - own floorplan check, sign-off ``slack``
+   * - F13 the spare groups' reach to the counters
+     - A later change in ``u_csr`` needs spares near the stall and
+       chunk-wait counters.
+     - none
+     - Checked at the first global route. The counters lie 7.6 and 5.1 um
+       from group ``csr 0``, against 4.5 and 5.2 um in release 1.4. More than
+       three flops would come from ``vtx_in 0``, about 12 um away.
+     - own floorplan check (``spare_groups``)
+   * - F14 the vertex path from a longer west edge
+     - The vertex pins are spread over 121.5 um of west edge against
+       105.3 um.
+     - none
+     - Checked at the first global route. The vertex data inputs keep at
+       least 360 ps of their 400 ps budget, ``vtx_valid`` +75.2 ps.
+     - sign-off ``slack`` of run 20
+   * - F15 the floorplan check on the compact part
+     - The check held release 1.0's outline and failed on the compact part.
+       It holds every bank's channel to 5 um, not the 8 um of the channel
+       west of the eastern column.
+     - low
+     - Closed by a table of outlines by part (F2). The 8 um channel is not
+       held by the check, only by the flow's setting.
+     - own floorplan check, CI step ``compact-floorplan``
+   * - F16 SLVT share and antennas
+     - A denser layout could need more SLVT cells or break antenna rules.
+     - none
+     - Checked. SLVT is 2.0% by count at the first global route against the
+       28% limit, and no antenna violation was found.
+     - own ``check-slvt``, global route's antenna check
 
 Assertion faults
 ----------------

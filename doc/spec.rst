@@ -2962,55 +2962,141 @@ Pins
 
 Every pin keeps its side, layer and size from release 1.0's abstract, and each
 edge keeps that abstract's order, so that the top's routes to the block keep
-theirs. The pins of an edge are spread evenly over its span, each at the middle
-of its share and on the nearest track of its layer.
+theirs. Each pin goes to its place on release 1.0's edge scaled to the new
+one, onto the nearest track of its layer and at least two tracks (0.096 um)
+after the pin before it. The west and south edges scale edge to edge, and the
+east edge scales release 1.0's band between the bank rows (35.704 to
+69.608 um) to the band between the eastern column's banks, 1 um clear of them.
+Release 1.0's pins are bunched by interface, and scaling keeps the bunches, so
+the clocks stay near the middle of the south edge. Spreading each edge evenly
+in the same order, as first planned, put ``clk`` at 106.8 um and ``axi_clk``
+at 92.7 um, in the mouths of the bank channels, where the ``clk`` tree grew
+31 ps of skew and 75 ps of hold skew between two banks (design review F7).
 
-.. list-table:: Pins by edge
+.. list-table:: Pins by edge (run 20)
    :header-rows: 1
 
    * - edge
      - pins
+     - scale
      - span (um)
-     - pitch (um)
+     - pitch, least and mean (um)
    * - west (M4)
      - 66 ``vtx_*``
-     - 1.080 to 120.420, the core
-     - 1.808
+     - 1.154
+     - 0.876 to 120.540
+     - 0.096, 1.841
    * - east (M4)
      - 156 ``lst_*`` and ``fc_*``
-     - 35.704 to 85.784, between the eastern column's banks, 1 um clear
-     - 0.321
+     - 1.477
+     - 37.452 to 85.644, in the band of 35.704 to 85.784
+     - 0.096, 0.311
    * - south (M5)
-     - 127 AXI4-Lite, clock, reset and scan pins
-     - 1.080 to 120.420, the core
-     - 0.940
+     - 127 AXI4-Lite, clock, reset and scan pins, ``axi_clk`` at 64.764 and
+       ``clk`` at 72.972
+     - 0.769
+     - 0.588 to 121.116
+     - 0.096, 0.957
    * - north
      - none
      -
      -
+     -
 
-The east pitch is the smallest, 6.7 M4 tracks, against 0.21 um (4.4 tracks)
-on average in release 1.0's band.
+The south edge is the only one that shrinks. Its bunches keep release 1.0's
+least pitch of two M5 tracks, and its mean pitch is 20 tracks.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is release 1.0's (section Power grid) on the new outline: the same
-layers, widths and pitches, with the offsets counted from the core's corner,
-which gives 11 straps of each rail on M7, M8 and M9 (VDD on M9 at 5.88 to
-113.88 um, VSS at 2.68 to 110.68 um). The block draws release 1.4's power in
-11% less area, so the current under each M9 strap pair rises by about the
-same fraction, while the distance from any cell to the nearest M9 strap of
-each rail stays within half the 10.8 um pitch. Release 1.4's drop on the
-full-load window was 1.06% on VDD and 1.17% on VSS, so the plan expects about
-1.2 to 1.35% and keeps the pitches. Sign-off's ``ir`` on the first full layout
-decides it.
+The grid keeps release 1.0's layers, widths and pitches (section Power grid),
+with the straps of M7 to M9 centred on the square core
+(``flow/compact_pdn.tcl``). Release 1.0's offsets, counted from the core's
+corner, would leave 11 straps of each rail with the east and north core edges
+9.7 um from the last VSS strap, in the corner that holds bank 7 and the list
+and free-chunk queues (design review F5). Centred, the first and last straps
+of each rail end 3.3 um from their edges, and no point of the core lies more
+than 7.3 um from a strap of either rail. VDD runs on M9 at 8.35 to 116.35 um
+and VSS at 5.15 to 113.15 um, and M8 likewise in y.
+
+The block draws release 1.4's power in 11% less area, so the current under
+each strap rises by about the same fraction, while the distance from the
+cells to the straps falls. Sign-off's drop on the workload's full-load window,
+with each SRAM at its stated figure, is 0.91% on VDD and 1.01% on VSS (run 20),
+against 1.05% and 1.15% in release 1.4, which leaves the top 1.09% and 0.99%
+of the 2%. The worst instances are the two warp tables.
 
 Clock trees
 ~~~~~~~~~~~
 
-Both trees are built as in the register-gated part (section Clock trees):
+Both trees are built as in the register-gated part (section Clock trees): the
 SRAM clock gates off the tree while it is built and hung on leaves after,
 leaves aimed at 80 ps of slew, and ``axi_clk`` delayed at its port until its
-mean arrival at the slow corner lies within 10 ps of that of ``clk``. The
-clock pins stay on the south edge, now 121.5 um wide.
+mean arrival at the slow corner is no more than 10 ps ahead of that of
+``clk``. Six delay buffers took ``axi_clk`` from 124.6 ps ahead to 7.0 ps
+behind by the flow's estimate (229.2 ps for ``clk``, 236.2 ps for
+``axi_clk``), each step about 24 ps.
+
+.. list-table:: Clock figures of sign-off against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 17)
+     - compact part (run 20)
+   * - mean arrival at the port registers at SS, ``clk`` and ``axi_clk``
+     - 220.4 and 222.7 ps
+     - 220.9 and 233.2 ps
+   * - the same at FF
+     - 127.1 and 127.2 ps
+     - 127.9 and 133.6 ps
+   * - port skew at SS, ``clk`` and ``axi_clk``
+     - 18.9 and 8.4 ps
+     - 18.5 and 3.1 ps
+   * - worst clock slew at TT
+     - 51.5 ps
+     - 51.1 ps
+
+The part's mean arrivals lie 12.3 ps apart at SS, over the 10 ps of section
+Clock trees by 2.3 ps and within the 20 ps that the design's clocking plan
+allows, because the sign-off extraction puts ``axi_clk`` about 5 ps later
+than the flow's estimate and the delay step is 24 ps (design review F8). The
+port budgets count from each clock's own mean arrival, and the part's hold at
+FF, on an ``axi_clk`` port path, keeps +9.1 ps.
+
+Placement
+~~~~~~~~~
+
+Release 1.4 placed its cells at 54.6% utilization under a target density of
+0.62. At 62.3% the same target left the placer no room, so it spread the cells
+evenly over the core and lengthened the wires between them. The part places at
+0.70, the same ratio to the utilization. At global route this took 2.6% off
+the wire (356,050 against 365,462 um), and the full layout at 0.62 read
+10.519 mW at full load against 10.504 mW.
+
+.. list-table:: Global route and power by placement density (run 20)
+   :header-rows: 1
+
+   * - density
+     - wire at global route
+     - gcell edges over the derated capacity
+     - setup at global route
+     - standard-cell power, full load
+   * - 0.62
+     - 365,462 um
+     - 5
+     - +13.5 ps
+     - 10.519 mW
+   * - 0.70 (as built)
+     - 356,050 um
+     - 13
+     - +18.0 ps
+     - 10.504 mW
+   * - release 1.4, 0.62 at 54.6%
+     - 360,528 um
+     - 17
+     - +16.9 ps
+     - 10.508 mW
+
+Every over-capacity edge has free tracks, and detailed routing ends with no
+violation.
+

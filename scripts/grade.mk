@@ -25,7 +25,8 @@ grade-classes:
 
 # port timing of the grade's and the power-recovered part's models against
 # release 1.1's, of release 1.1's against 1.0's and of the register-gated
-# part's against release 1.3's, for the release notes
+# part's against release 1.3's, and so on for each later part, for the release
+# notes
 .PHONY: release-model-changes
 release-model-changes:
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views MODEL_CHANGES_TO=views/$(ECO) \
@@ -38,3 +39,5 @@ release-model-changes:
 	  MODEL_CHANGES_TITLE="The register-gated part against release 1.3" MODEL_CHANGES_OUT=doc/model_changes_14.rst
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_gated MODEL_CHANGES_TO=views/binner_saturate \
 	  MODEL_CHANGES_TITLE="The saturating counters against release 1.4" MODEL_CHANGES_OUT=doc/model_changes_15.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_saturate MODEL_CHANGES_TO=views/binner_compact \
+	  MODEL_CHANGES_TITLE="The compact part against release 1.5" MODEL_CHANGES_OUT=doc/model_changes_16.rst
