@@ -804,3 +804,96 @@ the following (runs 18 and 19, ``runs/run18_saturate.rst`` and
   them in its netlist.
 - Block power and drop are release 1.4's within their precision, and so is
   standard-cell power by either count (section Power).
+
+Release 1.6
+-----------
+
+Release 1.6 is ``binner_compact``, release 1.5's function laid out afresh for
+a square slot (*DUGITE-BIN specification*, section Compact part). Its ports,
+their function and timing budgets, its clocks, resets and scan are release
+1.5's. It is a part beside the released ones and does not drop into their
+slot. The figures below are from run 20 (``runs/run20_compact.rst``).
+
+- The die is 121.500 x 121.500 um with the core 1.08 um inside it on every
+  side. The abstract is ``views/binner_compact/binner.lef`` and the timing
+  models are in ``views/binner_compact/``, built by ``make compact-views``
+  into ``build/binner_compact/views/`` with the GDS, netlist, parasitics and
+  mode constraints. The port timing against release 1.5's models is in
+  *DUGITE-BIN release notes*, section Release 1.6.
+- Each edge carries the pins of release 1.0's edge in the same order, on the
+  same layers and at the same size, each at its release 1.0 place scaled to
+  the new edge, so a top's routes keep their order. No pin is on the north
+  edge.
+- The monitor keep-out lies at 36.525 to 48.525 um by 42.600 to 54.600 um,
+  with routing blockages on M1 to M4, as before at 35% of the width and 40% of
+  the height.
+
+.. list-table:: Pins of the compact part by edge (run 20)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span along the edge (um)
+   * - west
+     - M4
+     - ``vtx_valid`` and ``vtx_ready`` at y 27.276 and 27.132,
+       ``vtx_data[63:0]``
+     - 66
+     - y 0.876 to 120.540
+   * - east
+     - M4
+     - ``lst_data[127:0]`` (y 37.452 to 85.644), ``lst_valid`` and
+       ``lst_ready`` at 44.940 and 45.084, ``fc_valid`` and ``fc_ready`` at
+       62.124 and 62.268, ``fc_data[23:0]`` (62.412 to 73.740)
+     - 156
+     - y 37.452 to 85.644
+   * - south
+     - M5
+     - ``s_axi_*`` (106 pins, x 0.588 to 120.348), ``axi_clk`` at 64.764,
+       ``axi_rst_n`` at 65.148, ``rst_n`` at 65.436, ``clk`` at 72.972,
+       ``scan_en`` at 53.484, ``scan_out[7:0]`` (46.476 to 58.812),
+       ``scan_in[7:0]`` (120.444 to 121.116)
+     - 127
+     - x 0.588 to 121.116
+
+The supplies are vertical M9 stripes 1.6 um wide, from y 1.071 to 120.429 um
+at a pitch of 10.8 um, centred on the core: 11 for ``VDD`` with centres at
+x 8.35 to 116.35 um and 11 for ``VSS`` at x 5.15 to 113.15 um. The top's M9
+must meet these stripes. With each SRAM at its stated figure on the workload's
+full-load window, sign-off reads the block's own drop as 0.91% on ``VDD``
+(6.36 mV) and 1.01% on ``VSS`` (7.05 mV), which leaves the top 1.09% and
+0.99% of the 2%.
+
+.. list-table:: Power of the compact part at TT on the own check's windows (run 20)
+   :header-rows: 1
+
+   * - run
+     - standard cells, both tables
+     - standard cells, counted once
+     - SRAMs, by Liberty
+   * - full load
+     - 10.504 mW
+     - 7.638 mW
+     - 18.819 mW
+   * - quarter rate
+     - 3.435 mW
+     - 2.511 mW
+     - 5.752 mW
+   * - idle
+     - 0.794 mW
+     - 0.610 mW
+     - 1.289 mW
+
+A top budgets the standard cells counted once with the SRAMs' figure, as in
+section Power. Sign-off's block power on the full-load window, with each SRAM
+at its stated figure and both tables counted, is 58.00 mW.
+
+- Setup at SS is +35.3 ps and hold at FF +9.1 ps inside the block. The mean
+  clock arrivals at the port registers are 220.9 ps (``clk``) and 233.2 ps
+  (``axi_clk``) at SS and 127.9 and 133.6 ps at FF, 12.3 ps apart at SS
+  (release 1.5: 220.4 and 222.7 ps). The port budgets count from each clock's
+  own mean arrival.
+- The netlist holds 702 spare cells in 39 groups, tied and fixed, named in the
+  ``spare_*`` form. The top must keep all of them in its netlist.

@@ -1,6 +1,88 @@
 DUGITE-BIN release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 is ``binner_compact`` (*DUGITE-BIN specification*, section
+Compact part): release 1.5's function, the register-gated copy with the
+saturating counters, synthesized with the register-gated part's settings at
+1,000 ps and laid out afresh for a square slot of 121.5 x 121.5 um, 11.2% less
+die than release 1.0's. It is a part beside the released ones, with an
+abstract of its own. Releases 1.0 to 1.5 are unchanged and are rebuilt by the
+same ``make``. The part's figures come from runs 20 and 21
+(``runs/run20_compact.rst``, ``runs/run21_release16.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - file
+     - built by
+   * - abstract
+     - ``build/binner_compact/views/binner.lef``, committed as
+       ``views/binner_compact/binner.lef``
+     - ``make compact-views``, ``make compact-views-commit``
+   * - timing models at SS, TT and FF
+     - ``build/binner_compact/views/binner_slow.lib``, ``binner_typical.lib``,
+       ``binner_fast.lib``, committed under ``views/binner_compact/``
+     - ``make compact-views``, ``make compact-views-commit``
+   * - layout, netlist, parasitics and mode constraints
+     - ``build/binner_compact/views/binner.gds``, ``binner.v``,
+       ``binner_*.spef``, ``binner_func.sdc``, ``binner_shift.sdc``
+     - ``make compact-views``
+   * - sign-off configuration
+     - ``signoff/binner_compact.toml`` with ``binner_compact.limits.toml``
+     - ``signoff run signoff/binner_compact.toml``
+
+The outline was sized at the part's first synthesis so that the cells with
+scan, the 39 spare groups and the ten macros fill 62% of the core (62.26%).
+The eight tail banks stand in three columns against the east core edge, and
+every pin keeps release 1.0's side, layer, size and order along its edge. The
+grid keeps release 1.0's layers and pitches with its upper straps centred on
+the core, and the clock trees are built as in the register-gated part. The
+integration notes give the pins, the M9 stripes and the drop left to the top
+(*DUGITE-BIN integration notes*, section Release 1.6).
+
+.. list-table:: The compact part against releases 1.4 and 1.5 (sign-off; standard-cell power from the own check at TT)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - release 1.6
+   * - die area
+     - 16,632 um2
+     - 16,632 um2
+     - 14,762 um2
+   * - setup at SS, hold at FF
+     - +30.9 ps, +9.9 ps
+     - +26.7 ps, +9.9 ps
+     - +35.3 ps, +9.1 ps
+   * - drop on VDD and VSS
+     - 1.05%, 1.15%
+     - 1.05%, 1.15%
+     - 0.91%, 1.01%
+   * - standard-cell power, full load, quarter rate, idle
+     - 10.508, 3.489, 0.863 mW
+     - 10.509, 3.490, 0.864 mW
+     - 10.504, 3.435, 0.794 mW
+   * - the same counted once
+     - 7.635, 2.539, 0.646 mW
+     - 7.635, 2.539, 0.646 mW
+     - 7.638, 2.511, 0.610 mW
+
+The table below gives the largest change of setup, hold and clock-to-output
+against release 1.5's models (``make release-model-changes``). The ports moved
+with the new outline and the trees were built again, so every group moves by
+tens of picoseconds.
+
+.. include:: model_changes_16.rst
+
+Status: run 20 signed off every check of the part but ``record``, which waits
+for the release run from a clean checkout (run 21), under way.
+
+
 Release 1.5
 -----------
 

@@ -2946,16 +2946,19 @@ so that the list and free-chunk pins keep a band of 50 um between them, where
 the output and free-chunk queues sit, as in release 1.0. The field takes the
 east 39 um of the core, and the logic west of it 80 um. Every bank is unrotated
 and has its pins on its west edge on M4, on the tracks as in section Macros.
-The channel west of the middle column is 6 um (``BANK_CHANNEL``), as in release
-1.0. The one west of the eastern column is 8 um (``EAST_CHANNEL``) because it
-also opens into the band of the queues. The western column faces the logic
-field. The 9.2 um gaps between banks of a column let the rows and the M2 and M4
+The channel west of a bank holds its read-modify-write registers, about
+95 um2 of cells for each bank, next to its pins. Rows stop 1 um short of
+every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), so a 6 um channel keeps 4 um
+of rows, 134 um2 beside a bank, which holds the registers at the placement
+density of 0.70 (section Placement below). The channel west of the middle
+column is therefore 6 um (``BANK_CHANNEL``), as in release 1.0. The one west
+of the eastern column is 8 um (``EAST_CHANNEL``), because it also opens into
+the band of the queues. The western column faces the logic field. The 9.2 um gaps between banks of a column let the rows and the M2 and M4
 tracks through from the field to the band. The warp tables keep their places by
 fractions of the die, with their east edges at 30% of its width and the X and Y
 tables centred at 70% and 25% of its height. The monitor keep-out is centred at
 35% of the width and 40% of the height, at 36.525 to 48.525 um by 42.600 to
-54.600 um. Rows stop 1 um short of every macro (``MACRO_ROWS_HALO_X`` and
-``_Y``), and each SRAM's grid has a 0.5 um halo.
+54.600 um. Each SRAM's grid has a 0.5 um halo inside the rows' 1 um.
 
 Pins
 ~~~~
@@ -3099,4 +3102,74 @@ the wire (356,050 against 365,462 um), and the full layout at 0.62 read
 
 Every over-capacity edge has free tracks, and detailed routing ends with no
 violation.
+
+Part as built
+~~~~~~~~~~~~~
+
+Run 20 (``runs/run20_compact.rst``) laid the part out in the plan's floorplan
+with the pins and grid that its review changed (design review F4 to F7) and a
+placement density of 0.70, and sign-off passed every check but ``record``,
+which waits for the release run. Every own check passed.
+
+.. list-table:: The compact part against releases 1.4 and 1.5 (sign-off; standard-cell power from the own check at TT)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 17)
+     - release 1.5 (run 19)
+     - compact part (run 20)
+   * - die, utilization of the cells after routing and the macros
+     - 16,632 um2, 57.7%
+     - 16,632 um2, 57.7%
+     - 14,762 um2, 65.3%
+   * - standard-cell area after routing
+     - 6,845 um2
+     - 6,845 um2
+     - 6,882 um2
+   * - routed wire
+     - 272,026 um
+     - 272,328 um
+     - 265,750 um
+   * - gcell edges over the derated capacity at global route
+     - 17
+     - 17 (release 1.4's routing)
+     - 13, every one with free tracks
+   * - setup at SS
+     - +30.9 ps
+     - +26.7 ps
+     - +35.3 ps
+   * - hold at FF
+     - +9.9 ps
+     - +9.9 ps
+     - +9.1 ps
+   * - drop on VDD and VSS
+     - 1.05% and 1.15%
+     - 1.05% and 1.15%
+     - 0.91% and 1.01%
+   * - standard-cell power, full load, quarter rate, idle
+     - 10.508, 3.489, 0.863 mW
+     - 10.509, 3.490, 0.864 mW
+     - 10.504, 3.435, 0.794 mW
+   * - the same with each arc's internal energy counted once
+     - 7.635, 2.539, 0.646 mW
+     - 7.635, 2.539, 0.646 mW
+     - 7.638, 2.511, 0.610 mW
+   * - SLVT share
+     - 1.4%
+     - 1.4%
+     - 1.8%
+
+The density cost the part its placement freedom rather than area or timing.
+At release 1.4's target density of 0.62 the placer had to spread the cells
+evenly and the wire grew to 1.4% above release 1.4's at global route, which
+put full-load power 11 uW over the target. At 0.70 the part keeps its units
+together, its wire is 2.3% shorter than release 1.4's after routing, and its
+power meets the target with 4 uW to spare. On the smaller die the tree above
+the gates takes 0.646 mW against 0.720 mW, while the trees below the gates and
+the logic take 0.037 and 0.043 mW more. Standard-cell area grew
+by 0.5% and setup improved by 4.4 ps. The channels beside the banks fill with
+logic at this density, and the 13 gcell edges over the derated capacity lie on
+the pin edges of the middle banks, yet detailed routing ends without a
+violation. The spare groups are placed by region as in release 1.4, 39 groups
+with 702 cells, so the part can take a metal-only change as release 1.4 did.
 
