@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the figures written by the sign-off command's record
 option: those of ``binner`` from run 6 (run 9 wrote them again unchanged) and
-those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11, with those of every configuration written again by run 14, the release run of release 1.3, and by run 17, the release run of release 1.4, which added those of ``binner_gated``, and by run 19, the release run of release 1.5, which added those of ``binner_saturate``. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11, with those of every configuration written again by run 14, the release run of release 1.3, and by run 17, the release run of release 1.4, which added those of ``binner_gated``, and by run 19, the release run of release 1.5, which added those of ``binner_saturate``. Run 20's layout of the compact part awaits its row from the release run of release 1.6. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -242,3 +242,15 @@ fill.
      - 0
      - 6,845
      - ``run19_release15.rst``
+   * - 20
+     - commits cb1e612 to 99aaec2 (layout of 99aaec2)
+     - compact part: three tries to global route (pins, grid, density), two
+       full layouts (density 0.62 and 0.70), whole sign-off of the second
+       (all but record), own checks
+     - +35.3 (0.62: +18.2 by the flow)
+     - 0
+     - +9.1
+     - 13 gcells over the derated capacity, all with free tracks
+     - 0
+     - 6,882 (sign-off)
+     - ``run20_compact.rst``

@@ -157,6 +157,24 @@ By class (``make compact-power-split``), the tree above the gates draws
 0.901 against 0.864, the registers 3.755 against 3.768 and the logic 4.906
 against 4.863 mW. The split was not traced further.
 
+Checks seen to fail
+-------------------
+
+The floorplan check's new items were run on edited copies of the part's
+placement (``3_place.def``), under the layout tool and OpenROAD alike:
+
+.. code-block:: text
+
+   FAIL  pin_order     349 signal pins against views/binner.lef, 1 edges out of order east pin 1 is lst_data[55] where the abstract has lst_data[127]
+   FAIL  outline       die 121.500 x 121.716 um, frozen 121.500 121.500
+   FAIL  aspect_ratio  die width over height 0.9982, sized at 1.000
+   FAIL  outline       die 124.200 x 124.200 um, frozen 121.500 121.500
+   FAIL  keepout_shapes 2 shapes on M1 to M4 inside, 0 signal nets routed {VDD on M3} {VDD on M4}
+
+The first is two neighbouring east pins swapped, the next two a die 0.216 um
+taller, the fourth a larger square, and the last two supply vias placed in the
+keep-out, read under OpenROAD with the new via boxes (design review F2).
+
 What was not run
 ----------------
 
