@@ -2941,6 +2941,13 @@ columns against the east core edge:
      - 112.023
      - 1.104, 86.784
 
+.. image:: images/binner_compact_place.png
+   :width: 480
+   :alt: first placement of the compact part's floorplan, run 20
+
+The picture shows the first placement of the floorplan (run 20, try 1), with
+the pins still spread evenly over each edge.
+
 The eastern column holds two banks, against the south and north core edges,
 so that the list and free-chunk pins keep a band of 50 um between them, where
 the output and free-chunk queues sit, as in release 1.0. The field takes the
@@ -3158,6 +3165,10 @@ which waits for the release run. Every own check passed.
      - 1.4%
      - 1.4%
      - 1.8%
+
+.. image:: images/binner_compact.png
+   :width: 480
+   :alt: routed layout of the compact part, run 20
 
 The density cost the part its placement freedom rather than area or timing.
 At release 1.4's target density of 0.62 the placer had to spread the cells
