@@ -812,7 +812,8 @@ Release 1.6 is ``binner_compact``, release 1.5's function laid out afresh for
 a square slot (*DUGITE-BIN specification*, section Compact part). Its ports,
 their function and timing budgets, its clocks, resets and scan are release
 1.5's. It is a part beside the released ones and does not drop into their
-slot. The figures below are from run 20 (``runs/run20_compact.rst``).
+slot. The figures below are from run 20 (``runs/run20_compact.rst``), and
+run 21, the release run, built the same layout (DEF digest 100cc403).
 
 - The die is 121.500 x 121.500 um with the core 1.08 um inside it on every
   side. The abstract is ``views/binner_compact/binner.lef`` and the timing

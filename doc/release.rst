@@ -79,8 +79,18 @@ tens of picoseconds.
 
 .. include:: model_changes_16.rst
 
-Status: run 20 signed off every check of the part but ``record``, which waits
-for the release run from a clean checkout (run 21), under way.
+Status: in run 21, a clean checkout of commit 0ec192e, ``make signoff`` gave
+SIGNOFF PASS for all seven configurations (30, 30, 29, 29, 29, 30 and 29
+checks passed, with the record written), and every own check passed on the
+seven layouts but ``check-power`` of the three parts with power targets of
+9.9 mW, which fail on them. The compact part's own power check passed on its
+target. Its record and release bars then gave SIGNOFF PASS (30 checks). The
+DEF digests of releases 1.0 to 1.5 are unchanged (3e5d1527, a32e760f,
+4d54af83, b76acec0, 2676e1d7, 2b9a0df1), and the compact part's is 100cc403,
+that of run 20. The six-bin stream (design review R1) stands in
+``signoff/pending`` for the part as for every other, and the mean arrivals of
+the two clocks lie 12.3 ps apart at SS, over the specification's 10 ps
+(design review F8).
 
 
 Release 1.5

@@ -3116,7 +3116,9 @@ Part as built
 Run 20 (``runs/run20_compact.rst``) laid the part out in the plan's floorplan
 with the pins and grid that its review changed (design review F4 to F7) and a
 placement density of 0.70, and sign-off passed every check but ``record``,
-which waits for the release run. Every own check passed.
+which waits for a release run. Every own check passed. Run 21, the release
+run from a clean checkout, built the same layout and passed the release bars
+with the record written.
 
 .. list-table:: The compact part against releases 1.4 and 1.5 (sign-off; standard-cell power from the own check at TT)
    :header-rows: 1
