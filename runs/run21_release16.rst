@@ -142,5 +142,6 @@ The compact part's worst paths are those of run 20: setup on
 route left the 13 gcell edges over the derated capacity of run 20, every one
 with free tracks.
 
-CI ran on a clean clone of commit 99aaec2, the layout's inputs as released,
-with an empty ``HOME``: 29 passed, 0 failed in 567 s.
+CI ran on clean clones with an empty ``HOME``: at commit 99aaec2, the
+layout's inputs as released, 29 passed, 0 failed in 567 s, and at commit
+96de7e3, this record's first commit, 29 passed, 0 failed in 293 s.
