@@ -196,7 +196,7 @@ top may therefore reset the core alone while an AXI response is outstanding
 
 The first AXI access is taken at the 5th ``axi_clk`` edge after ``axi_rst_n``
 rises and at the 11th ``clk`` edge after ``rst_n`` rises (the 12th when the
-11th is not an ``axi_clk`` edge), at the earliest. ``fc_ready`` stays low
+11th is not an ``axi_clk`` edge), for an access offered from the release. ``fc_ready`` stays low
 until the automatic clear after a core reset has ended.
 
 Port budgets
@@ -551,8 +551,10 @@ A consumer must know these rules:
   leave in either order or in one beat. Each entry address is written at most
   once from a clear to the end of the flush after it, so L2 holds the same
   lists whatever the order of the writes.
-* The head chunks take 2,048 chunks from ``head_base``, and the free-chunk
-  supplier must never offer one of them. The block holds up to four free
+* The head chunks take 2,048 chunks from ``head_base``. The free-chunk
+  supplier must not offer a chunk in the head range of the head base in force
+  or of one that software writes while the offer stands. After a core reset the
+  head base is 0. The block holds up to four free
   pointers. A clear or a core reset drops every held pointer, which then
   belongs to the supplier again, and holds ``fc_ready`` low for at least 130
   cycles.
@@ -563,8 +565,9 @@ A consumer must know these rules:
 Rates
 -----
 
-The block takes one vertex per cycle from a stream that averages at most 5.9
-list entries a triangle, links included (1.000 in the sustained mix of run 5).
+The block takes one vertex per cycle from a stream in which every six
+consecutive triangles average at most 5.9 list entries, links included (1.000
+in the sustained mix of run 5).
 The list port carries two entries a cycle. A stream in which every triangle
 touches six bins fills it exactly with primitive entries, and each 63
 primitives of a bin add a link, so such a stream is bounded at 63/64 (0.984)
@@ -575,8 +578,10 @@ on such a stream.
 With nothing queued, a triangle's first entry leaves 16 cycles after its third
 vertex is taken, and behind triangles within the specification's limits it
 leaves within 26 cycles (17 at most in run 5). Behind a larger triangle the
-wait grows by about half the hits ahead of it. A one-bin triangle waited 143
-cycles more behind 32 x 8-bin triangles in run 5 (*Design review*, item R4).
+wait grows by about half the hits ahead of it. A one-bin triangle waits about 72
+cycles more behind one 32 x 8-bin triangle. With the stream stalled and a second
+32 x 8-bin triangle queued ahead, it waited 143 cycles more in run 5 (*Design
+review*, item R4).
 
 Hand-off views
 --------------

@@ -118,8 +118,10 @@ Free-chunk stream
 
 The block holds up to four pointers taken ahead of need, the one in the input
 register included. Each pointer taken is used at most once, as the next chunk of
-one bin. Which bin gets which pointer is free. The supplier must not offer a
-head chunk.
+one bin. Which bin gets which pointer is free. The supplier must not offer a chunk in
+the head range (2,048 chunks from the head base) of the head base in force or
+of one that software writes while the offer stands. After a core reset the head
+base is 0.
 
 A clear or a core reset drops every held pointer, including one taken in the
 last cycle before ``fc_ready`` falls for the clear. ``fc_ready`` stays low until
@@ -166,18 +168,18 @@ AXI4-Lite
 The slave takes one access at a time. It takes a write when both ``AWVALID``
 and ``WVALID`` are high, and raises ``AWREADY`` and ``WREADY`` together for one
 cycle. When a write and a read are both waiting, the write is taken first. A
-lone ``AWVALID`` without ``WVALID`` does not hold back a read. The next access
+lone ``AWVALID`` or ``WVALID`` does not hold back a read. The next access
 is taken only after the response of the last one has been taken. An access is
 answered with ``OKAY`` (0) or ``SLVERR`` (2). All handshake outputs come from
 flops. Address bits [1:0] are ignored.
 
-Register reads and writes that are refused or change nothing are answered at
-once. Writes of control, grid and head base, the flush command and every
+Register reads, refused writes, and writes of status, a counter or the command
+register without either bit are answered at once. Writes of control, grid and head base, the flush command and every
 breakpoint or table access are applied at a triangle boundary with the pipeline
 empty. Vertex intake stops at the next boundary, the access waits until every
 unit is idle, and only then is it applied and answered. When a chunk crossing
-has waited for a free chunk throughout the drain time-out (*DUGITE-BIN
-specification*, section Commands), the access ends with ``SLVERR``, is not
+has waited for a free chunk throughout the drain time-out, counted from the
+start of the drain (*DUGITE-BIN specification*, section Commands), the access ends with ``SLVERR``, is not
 applied, and intake opens again. A write
 of the command register with the clear bit is taken at a triangle boundary
 without waiting for the pipeline, and is answered when the clear is complete, or
@@ -229,7 +231,7 @@ address by a fixed number of ``axi_clk`` cycles.
    * - access
      - ``BVALID`` or ``RVALID`` rises after (``axi_clk`` cycles)
    * - answered at once
-     - 1
+     - 1, in every state of the pipeline
    * - write of control or grid
      - 4
    * - write of head base
@@ -330,9 +332,9 @@ release 1.5 the two that count time, stall cycles (0x030) and chunk waits
 that reads them across frames without a clear sees the top value, not a
 wrapped one, after 4.29 s at 1.0 GHz. Up to release 1.4 they wrap too. A core
 reset clears every counter, and so does every clear as it completes, so the entries that a clear drains and its stall cycles
-do not count in the new frame. The exception is the last two cycles before
-``vtx_ready`` rises again after a clear, whose stall cycles count in the new
-frame.
+do not count in the new frame. Stall cycles count in the new frame from the
+cycle in which the clear ends, so after a clear alone only the last two before
+``vtx_ready`` rises count, and with both bits the flush's count too.
 
 Order rules
 ~~~~~~~~~~~
@@ -344,7 +346,7 @@ Order rules
      - outcome
    * - AXI write (``AWVALID`` and ``WVALID``) and read in the same cycle
      - the write is taken and answered first
-   * - ``AWVALID`` without ``WVALID``, and a read
+   * - ``AWVALID`` without ``WVALID``, or ``WVALID`` without ``AWVALID``, and a read
      - the read is taken
    * - configuration write during traffic
      - applied after the current triangle and every earlier one have left the block. Later triangles see the new value.
@@ -359,7 +361,7 @@ Order rules
    * - two chunk crossings in one cycle
      - each takes its own pointer, and which gets which is free
    * - chunk crossing with no free chunk held
-     - that bank waits while other banks go on, and status bit 4 is set
+     - that bank waits and status bit 4 is set. Other banks go on with the hits already queued for them, and a new hit row enters only while every bank's 4-place hit queue has room.
 
 Resets
 ------
@@ -395,10 +397,10 @@ handshake only on a reset of its own interface.
      - 200 ``clk`` cycles
      - about 143
    * - first AXI access taken after ``axi_rst_n`` rises
-     - at the 5th ``axi_clk`` edge at which ``axi_rst_n`` is high, at the earliest
+     - at the 5th ``axi_clk`` edge at which ``axi_rst_n`` is high, for an access offered from the release
      - 5th
    * - first AXI access taken after ``rst_n`` rises
-     - at the 11th ``clk`` edge at which ``rst_n`` is high, or the 12th when the 11th is not an ``axi_clk`` edge, at the earliest
+     - at the 11th ``clk`` edge at which ``rst_n`` is high, or the 12th when the 11th is not an ``axi_clk`` edge, for an access offered from the release
      - 11th, 12th
 
 While the core is in reset the AXI side takes no access. When the core is reset

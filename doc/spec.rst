@@ -137,12 +137,14 @@ until every unit is idle, applies the access and only then responds. A partial
 triangle therefore delays the access until its third vertex arrives. A write is
 answered once every entry formed before it has left through the list port, and
 a flush once its own end entries have left, so counters read after the answer
-are final. Writes that are refused or that change nothing are answered at once
-instead, without stopping the vertex stream. They are listed in *DUGITE-BIN
+are final. Register reads, refused writes, and writes of status, a counter or the
+command register without either bit are answered at once instead, without
+stopping the vertex stream. They are listed in *DUGITE-BIN
 interface*, section AXI4-Lite.
 
 While the block waits, a chunk crossing may wait for a free chunk. When that
-wait lasts ``DRAIN_TIMEOUT`` (1024) core cycles without a break, the access ends
+wait lasts ``DRAIN_TIMEOUT`` (1024) core cycles without a break, counted from
+the start of the drain, the access ends
 with SLVERR and is not applied, and vertex intake opens again, so that software
 can send a clear. A read answered with SLVERR, whether refused, ended by the
 time-out or cut by a core reset, returns 0 in ``s_axi_rdata``.
@@ -184,8 +186,8 @@ entries a cycle. A stream of triangles that touch six bins each fills the port
 exactly, and every 63 primitives of a bin add one link entry, so such a stream
 runs at 63/64 (0.984) of one vertex per cycle. No change inside the block fits
 the links into two entries a cycle, and the case stays open with its measured
-rate. A stream that averages at most 5.9 entries a triangle, links included, runs
-at one vertex per cycle.
+rate. A stream in which every six consecutive triangles average at most 5.9 entries,
+links included, runs at one vertex per cycle.
 
 Latency is counted in ``clk`` cycles from cycle 0, in which the third vertex of
 a triangle is in the input flops (the cycle after the edge that takes it), to
@@ -213,7 +215,8 @@ term is bounded by a rule of the bin update:
   update is granted. They are all formed by cycle ``g + 2``, and the port takes
   two a cycle while ``lst_ready`` is high, so the first entry leaves by cycle
   ``g + 6`` and ``w`` is at most 3. Links are counted here as entries.
-* A hit row is taken only while at most 8 hits wait for issue. The scheduler
+* A hit row is taken only while every bank's hit queue has room and at most 8
+  hits wait for issue. The scheduler
   grants the oldest heads first, and the triangle's first hit is granted once
   at most one older hit waits. At two grants a cycle from cycle ``r + 1``, the
   8 older hits are granted within 4 cycles, so ``g - r - 1`` is at most 4.
@@ -276,9 +279,9 @@ because the row rule holds both before list order in the bin comes into play.
    * - worst first write, six-bin and tiled streams
      - 26
      - 16
-   * - added first-write delay behind a 32 x 8-bin triangle (``test=large_small``)
-     - coverage and output cycles of the larger triangle
-     - 143
+   * - added first-write delay of a one-bin triangle behind a 32 x 8-bin triangle, with the stream stalled and a second 32 x 8-bin triangle queued ahead (``test=large_small``)
+     - coverage and output cycles of the larger triangles
+     - 143 (about 72 behind one large triangle)
 
 The six-bin rate is measured over a finite run, so it need not match the
 steady-state 63/64. The testbench fails the six-bin run below 0.96 vertex per
