@@ -106,11 +106,6 @@ to_ns = 6673.485
 macro_mw.fakeregfile_128x64 = 4.0
 
 [[coverage.exclude]]
-module = "csr"
-text = ["default: begin"]
-reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
-
-[[coverage.exclude]]
 module = "bin_command"
 text = ["default: begin"]
 reason = "the command state register is only loaded with one of its five codes, so the default arm of the next-state case is never reached"

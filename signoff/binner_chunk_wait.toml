@@ -101,11 +101,6 @@ to_ns = 7333.5
 macro_mw.fakeregfile_128x64 = 3.6
 
 [[coverage.exclude]]
-module = "csr"
-text = ["default: begin"]
-reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
-
-[[coverage.exclude]]
 module = "bin_command"
 text = ["default: begin"]
 reason = "the command state register is only loaded with one of its five codes, so the default arm of the next-state case is never reached"

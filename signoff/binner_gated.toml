@@ -117,11 +117,6 @@ files = ["build/eco/gated/src/tb/models/icg_cell.sv", "build/eco/gated/src/tb/mo
 plusargs = ["+test=stalls", "+test=flush", "+test=clear"]
 
 [[coverage.exclude]]
-module = "csr"
-text = ["default: begin"]
-reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
-
-[[coverage.exclude]]
 module = "bin_command"
 text = ["default: begin"]
 reason = "the command state register is only loaded with one of its five codes, so the default arm of the next-state case is never reached"

@@ -122,11 +122,6 @@ files = ["build/eco/saturate/src/tb/models/icg_cell.sv", "build/eco/saturate/src
 plusargs = ["+test=stalls", "+test=flush", "+test=clear"]
 
 [[coverage.exclude]]
-module = "csr"
-text = ["default: begin"]
-reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
-
-[[coverage.exclude]]
 module = "bin_command"
 text = ["default: begin"]
 reason = "the command state register is only loaded with one of its five codes, so the default arm of the next-state case is never reached"
