@@ -178,6 +178,7 @@ include scripts/eco.mk
 include scripts/implementation.mk
 include scripts/metal_eco.mk
 include scripts/saturate_tests.mk
+include scripts/compact_tests.mk
 include scripts/random_start.mk
 include scripts/grade.mk
 

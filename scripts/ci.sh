@@ -36,7 +36,7 @@ grade_steps=(grade-function grade-place grade-floorplan grade-early)
 low_power_steps=(low-power-place low-power-floorplan low-power-early)
 gated_steps=(gated-bench gated-lockstep gated-place gated-floorplan gated-early)
 saturate_steps=(saturate-unit saturate-extra saturate-bench saturate-lockstep)
-compact_steps=(compact-place compact-floorplan compact-early)
+compact_steps=(compact-extra compact-bench compact-place compact-floorplan compact-early)
 
 bench_group() {
   step model python3 model/test_model.py
@@ -93,6 +93,8 @@ saturate_group() {
 
 # the compact part: its own synthesis, floorplan and placement
 compact_group() {
+  step compact-extra make compact-extra
+  step compact-bench make compact-bench
   step compact-place make compact-place NUM_CORES=4
   step compact-floorplan make compact-check-floorplan NUM_CORES=4
   step compact-early signoff run signoff/binner_compact.toml --early $compact_placed.def

@@ -52,6 +52,25 @@ $(METAL_SRC)/design.json: $(GATED_SRC)/design.json $(METAL_PATCHES) scripts/eco_
 	python3 scripts/eco_design.py design.json $(METAL_SRC) > $@.part
 	mv $@.part $@
 
+# the compact part's copy: the saturating copy with the patches of eco/compact,
+# which keep intake shut for an access that waits for the automatic clear
+COMPACT_COPY := build/eco/compact
+COMPACT_SRC := $(COMPACT_COPY)/src
+COMPACT_PATCHES := $(sort $(wildcard eco/compact/*.patch))
+
+.PHONY: compact-src
+compact-src: $(COMPACT_SRC)/design.json
+
+$(COMPACT_SRC)/design.json: $(METAL_SRC)/design.json $(COMPACT_PATCHES) scripts/eco_design.py
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(COMPACT_SRC) > $@.part
+	mv $@.part $@
+
 # bench of the register-gated copy at 1.0 ns, and its hold assertions, each
 # seen to fail on a copy whose gate's enable is tied low (scripts/gate_held.py)
 .PHONY: gated-bench gated-held gated-lockstep
@@ -79,7 +98,7 @@ COPY.1100 := $(ECO_SRC)
 COPY.low_power := $(ECO_SRC)
 COPY.gated := $(GATED_SRC)
 COPY.saturate := $(METAL_SRC)
-COPY.compact := $(METAL_SRC)
+COPY.compact := $(COMPACT_SRC)
 
 # periods in ps, the Tcl variables that constraints/binner.sdc reads (each
 # sign-off configuration gives its func mode the same values), the same in ns

@@ -21,6 +21,5 @@ gated-random-start: $(GATED_SRC)/design.json
 saturate-random-start: $(METAL_SRC)/design.json
 	DESIGN=$< BENCH_WORK=$(METAL_COPY)/random_start tb/run.sh verilator $(random_start_runs)
 
-# the compact part's RTL is the saturating copy, run in a folder of its own
-compact-random-start: $(METAL_SRC)/design.json
-	DESIGN=$< BENCH_WORK=build/binner_compact/random_start tb/run.sh verilator $(random_start_runs)
+compact-random-start: $(COMPACT_SRC)/design.json
+	DESIGN=$< BENCH_WORK=$(COMPACT_COPY)/random_start tb/run.sh verilator $(random_start_runs)

@@ -1,7 +1,7 @@
-# the compact part at 1.0 GHz, release 1.6: release 1.5's function, the
-# register-gated copy with the saturating counters, synthesized and laid out
-# afresh in a square slot at 62% starting utilization, with spare cells
-# (specification, section Compact part)
+# the compact part at 1.0 GHz, release 1.7: release 1.5's function, the
+# register-gated copy with the saturating counters and the sequencer repair of
+# eco/compact, synthesized and laid out afresh in a square slot at 62% starting
+# utilization, with spare cells (specification, section Compact part)
 include = "signoff/binner_compact.limits.toml"
 design = "build/binner_compact/design.json"
 patience = 3
@@ -16,11 +16,11 @@ gds = "build/binner_compact/flow/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["build/eco/saturate/src/tb/models/fakeram7_64x28.sv"]
+model = ["build/eco/compact/src/tb/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/saturate/src/tb/models/fakeregfile_128x64.sv"]
+model = ["build/eco/compact/src/tb/models/fakeregfile_128x64.sv"]
 
 # the one set of constraints, at the part's periods in ps;
 # scripts/implementation.mk gives the layout the same values
@@ -104,8 +104,8 @@ built = "build/binner_compact/views/binner_*.lib"
 workload = "test=workload"
 # full load: the first vertex accepted to the last, at the rising edges of clk
 # as the own power check finds them in the workload's dump
-from_ns = 4934.5
-to_ns = 7333.5
+from_ns = 4800.5
+to_ns = 7199.5
 macro_mw.fakeregfile_128x64 = 3.6
 
 # The bench that reads both counters at the top (tests/extra/saturate_extra_tb.sv)
@@ -117,13 +117,22 @@ macro_mw.fakeregfile_128x64 = 3.6
 # the command unit's flush-done register (design review K9)
 [[extra_bench]]
 top = "gated_extra_tb"
-files = ["build/eco/saturate/src/tb/models/icg_cell.sv", "build/eco/saturate/src/tb/models/fakeram7_64x28.sv",
-         "build/eco/saturate/src/tb/models/fakeregfile_128x64.sv", "tests/extra/gated_extra_tb.sv"]
+files = ["build/eco/compact/src/tb/models/icg_cell.sv", "build/eco/compact/src/tb/models/fakeram7_64x28.sv",
+         "build/eco/compact/src/tb/models/fakeregfile_128x64.sv", "tests/extra/gated_extra_tb.sv"]
 plusargs = ["+test=stalls", "+test=flush", "+test=clear"]
+
+# a bench of the part's own for accesses taken during the automatic clear after
+# a core reset, with triangles offered through it: no triangle may enter ahead
+# of the access (specification, section Command sequencer)
+[[extra_bench]]
+top = "clear_access_tb"
+files = ["build/eco/compact/src/tb/models/icg_cell.sv", "build/eco/compact/src/tb/models/fakeram7_64x28.sv",
+         "build/eco/compact/src/tb/models/fakeregfile_128x64.sv", "tests/extra/clear_access_tb.sv"]
+plusargs = ["+test=control", "+test=grid", "+test=flush", "+test=clear", "+test=head"]
 
 [[coverage.exclude]]
 module = "csr"
-text = ["default: begin"]
+text = ["default: begin : unused_state"]
 reason = "the sequencer state register is only loaded with one of its six codes, so the default arm of the next-state case is never reached"
 
 [[coverage.exclude]]
