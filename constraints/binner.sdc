@@ -32,6 +32,18 @@ set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# The compact part (sram_checks 1) also takes 10% on their setup and hold
+# checks. A check derate lengthens a setup check when late and a hold check
+# when early, so both are 1.10. The parts released before it were laid out and
+# signed off without this, and keep it so.
+if {![info exists sram_checks]} {
+  set sram_checks 0
+}
+if {$sram_checks} {
+  set_timing_derate -late -cell_check 1.10 $sram_cells
+  set_timing_derate -early -cell_check 1.10 $sram_cells
+}
+
 # drive and load
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk axi_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

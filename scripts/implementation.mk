@@ -115,7 +115,7 @@ BENCH_PERIOD.gated :=
 SDC_VARS.saturate := $(SDC_VARS.gated)
 CLOCKS.saturate := $(CLOCKS.gated)
 BENCH_PERIOD.saturate :=
-SDC_VARS.compact := $(SDC_VARS.gated)
+SDC_VARS.compact := $(SDC_VARS.gated) sram_checks 1
 CLOCKS.compact := $(CLOCKS.gated)
 BENCH_PERIOD.compact :=
 # flow files that an implementation's configuration adds, and the limits of

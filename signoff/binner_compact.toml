@@ -27,7 +27,7 @@ model = ["build/eco/compact/src/tb/models/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { core_period = "1000", axi_period = "2000" }
+vars = { core_period = "1000", axi_period = "2000", sram_checks = "1" }
 
 [[mode]]
 name = "shift"
