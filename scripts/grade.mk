@@ -39,5 +39,17 @@ release-model-changes:
 	  MODEL_CHANGES_TITLE="The register-gated part against release 1.3" MODEL_CHANGES_OUT=doc/model_changes_14.rst
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_gated MODEL_CHANGES_TO=views/binner_saturate \
 	  MODEL_CHANGES_TITLE="The saturating counters against release 1.4" MODEL_CHANGES_OUT=doc/model_changes_15.rst
-	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_saturate MODEL_CHANGES_TO=views/binner_compact \
-	  MODEL_CHANGES_TITLE="The compact part against release 1.5" MODEL_CHANGES_OUT=doc/model_changes_16.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_saturate MODEL_CHANGES_TO=$(COMPACT_16_VIEWS) \
+	  MODEL_CHANGES_TITLE="The compact part of release 1.6 against release 1.5" MODEL_CHANGES_OUT=doc/model_changes_16.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=$(COMPACT_16_VIEWS) MODEL_CHANGES_TO=views/binner_compact \
+	  MODEL_CHANGES_TITLE="The compact part of release 1.7 against release 1.6" MODEL_CHANGES_OUT=doc/model_changes_17.rst
+
+# release 1.6's models of the compact part, from its release commit, since
+# release 1.7 commits its own in their place
+COMPACT_16_COMMIT := 0ec192e
+COMPACT_16_VIEWS := build/views_16/binner_compact
+
+$(COMPACT_16_VIEWS)/binner_%.lib:
+	mkdir -p $(@D)
+	git show $(COMPACT_16_COMMIT):views/binner_compact/binner_$*.lib > $@.part
+	mv $@.part $@
