@@ -15,7 +15,8 @@ register-gated part's plan, against its first layout and sign-off, added K1 to
 K9. The request for release 1.5 added E1 to E3, and a reading of its
 metal-only change against run 18 added E4 to E10. The request for the
 compact part added F1 to F3, and a reading of its plan against its first
-placement and global route added F4 onwards. Each row gives the
+placement and global route added F4 onwards. The repairs of release 1.7 added
+H1 to H4. Each row gives the
 failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -1004,6 +1005,53 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - Checked. SLVT is 2.0% by count at the first global route against the
        28% limit, and no antenna violation was found.
      - own ``check-slvt``, global route's antenna check
+   * - H1 an access taken during the automatic clear
+     - The sequencer leaves the automatic clear for ``S_IDLE`` with an access
+       pending, and ``intake_hold`` follows the next state, so ``vtx_ready``
+       rises for one cycle and one triangle of the new frame enters ahead of
+       a control, grid, breakpoint, table, head base, flush or clear access.
+     - high
+     - Closed in the compact part. ``intake_hold`` stays up through that
+       cycle when an access is pending or taken in the clear's last cycle
+       (``eco/compact/rtl.patch``). Releases 1.0 to 1.6 keep the fault.
+     - ``tests/extra/clear_access_tb.sv`` (``make compact-extra``, and under
+       ``[[extra_bench]]``), which fails on release 1.6's copy
+   * - H2 the reset latency with a head base write waiting
+     - Holding intake alone makes a head base write or a clear taken during
+       the automatic clear run a whole second clear after it, so
+       ``vtx_ready`` first rises about 283 cycles after the reset. The
+       project bench writes the head base at the first edge after a reset and
+       holds ``vtx_ready`` to 200 cycles, and 8 of its 12 runs failed so.
+     - high
+     - Such an access starts the sweep again as its own clear with the new
+       head base, and ``bin_command`` restarts the sweep on every
+       ``clear_start``. In the part's extra bench a head base write or a
+       clear taken at the 11th to 22nd edge after the reset is answered 134
+       cycles after its address, and the project bench passes all 12 runs. A head base write, clear or flush taken late in the automatic
+       clear still delays ``vtx_ready`` beyond 200 cycles, which the
+       interface's limit now states.
+     - ``tb/run.sh`` on the compact copy (``make compact-bench``),
+       ``test=head`` and ``test=clear`` of the part's extra bench
+   * - H3 the SRAMs' derate and their checks
+     - The constraints derated the SRAMs' delays by 10% but not their setup
+       and hold checks, which stayed at the typical 50 ps at SS and FF.
+     - medium
+     - The compact part's constraints derate both checks by 1.10
+       (``sram_checks``), late for setup and early for hold, the directions
+       in which OpenSTA lengthens each. On the part's layout the worst setup
+       at an SRAM pin at SS falls from +68.7 to +63.7 ps and the worst hold
+       at FF from +27.3 to +22.3 ps, so nothing fails. Releases 1.0 to 1.6
+       were laid out and signed off without it and keep their constraints.
+     - sign-off ``slack`` and ``sdc`` of run 22, a timing run of the routed
+       part with and without the check derate
+   * - H4 the coverage exclusion in ``csr``
+     - The exclusion's text ``default: begin`` matched three arms of
+       ``csr``, among them the ``SLVERR`` answer to an unmapped offset.
+     - low
+     - The compact part's next-state default is a named block,
+       ``unused_state``, which the exclusion names alone. The released
+       configurations drop the exclusion and pass coverage without it.
+     - sign-off ``coverage`` of every configuration
 
 Assertion faults
 ----------------

@@ -903,3 +903,56 @@ at its stated figure and both tables counted, is 58.00 mW.
   own mean arrival.
 - The netlist holds 702 spare cells in 39 groups, tied and fixed, named in the
   ``spare_*`` form. The top must keep all of them in its netlist.
+
+Release 1.7
+-----------
+
+Release 1.7 is ``binner_compact`` repaired (*DUGITE-BIN specification*,
+sections Command sequencer and Compact part) and laid out afresh with release
+1.6's flow, floorplan and settings. Its outline, pins, supplies and abstract
+are release 1.6's, and ``views/binner_compact/binner.lef`` is unchanged. Its
+timing models are new, and the port timing against release 1.6's models is in
+*DUGITE-BIN release notes*, section Release 1.7. The figures below are from
+run 22 (``runs/run22_compact17.rst``).
+
+- An access taken while the automatic clear after a core reset runs is applied
+  before ``vtx_ready`` first rises, and a head base write or a clear taken then
+  starts the clear again as its own (*DUGITE-BIN interface*, section Resets).
+  A driver that writes the head base as its first access after a reset sees
+  ``vtx_ready`` rise as before, within 200 cycles. A flush, or a head base
+  write or clear taken late in the automatic clear, delays it.
+- The constraints add the SRAMs' 10% to their setup and hold checks. Inside
+  the block this costs 5.0 ps at the worst SRAM pin.
+- The slow model gives the rising setup of ``fc_valid`` 10.75 ps short of the
+  routed block's figure (5.90 ps at TT, 2.46 ps at FF). Every other arc agrees
+  within 2 ps. The block's path keeps 85.8 ps of the 450 ps budget at SS, so
+  the figure matters only to a top that gives ``fc_valid`` more than its
+  budget.
+- Sign-off reads the block's own drop as 0.91% on ``VDD`` and 1.01% on
+  ``VSS``, as in release 1.6.
+- Setup at SS is +31.9 ps and hold at FF +9.5 ps inside the block. The mean
+  clock arrivals at the port registers are 216.8 ps (``clk``) and 228.2 ps
+  (``axi_clk``) at SS and 126.1 and 130.5 ps at FF, 11.4 ps apart at SS.
+
+.. list-table:: Power of the compact part at TT on the own check's windows (run 22)
+   :header-rows: 1
+
+   * - run
+     - standard cells, both tables
+     - standard cells, counted once
+     - SRAMs, by Liberty
+   * - full load
+     - 10.502 mW
+     - 7.638 mW
+     - 18.818 mW
+   * - quarter rate
+     - 3.431 mW
+     - 2.508 mW
+     - 5.751 mW
+   * - idle
+     - 0.787 mW
+     - 0.604 mW
+     - 1.289 mW
+
+Sign-off's block power on the full-load window, with each SRAM at its stated
+figure and both tables counted, is 57.99 mW.

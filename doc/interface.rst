@@ -349,7 +349,7 @@ Order rules
    * - ``AWVALID`` without ``WVALID``, or ``WVALID`` without ``AWVALID``, and a read
      - the read is taken
    * - configuration write during traffic
-     - applied after the current triangle and every earlier one have left the block. Later triangles see the new value.
+     - applied after the current triangle and every earlier one have left the block. Later triangles see the new value. A triangle whose first vertex is taken by the third ``clk`` edge after the ``axi_clk`` edge that takes the access comes before it, and every later triangle after it.
    * - flush with work queued
      - the queued work is written first, then the end entries
    * - clear with work queued
@@ -394,7 +394,7 @@ handshake only on a reset of its own interface.
      - limit
      - measured
    * - ``vtx_ready`` rises, counted from the first ``clk`` edge at which ``rst_n`` is high
-     - 200 ``clk`` cycles
+     - 200 ``clk`` cycles, when no access taken during the automatic clear waits for the pipeline
      - about 143
    * - first AXI access taken after ``axi_rst_n`` rises
      - at the 5th ``axi_clk`` edge at which ``axi_rst_n`` is high, for an access offered from the release
@@ -415,7 +415,12 @@ table access sent to the warp unit) no later than the first rising edge of
 response. A clear or flush that is running when ``rst_n`` falls may still end
 and be answered ``OKAY``, or it is cut short and answered ``SLVERR``. End
 entries that a cut flush has written stay written. Register reads are answered
-while the automatic clear runs, and other accesses wait for it to end.
+while the automatic clear runs, and other accesses wait for it to end. From
+release 1.7 (``binner_compact``), such an access is applied before ``vtx_ready``
+first rises, so every triangle after the reset comes after it, and a head base
+write or a clear taken while the automatic clear runs starts the clear again as
+its own. Up to release 1.6, ``vtx_ready`` rises for one cycle at the end of the
+automatic clear and lets one triangle in ahead of such an access.
 
 A response that is offered on ``BVALID`` or ``RVALID`` when the core is reset
 stays offered, unchanged, until the master takes it, in the reset or after it.

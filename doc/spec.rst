@@ -565,6 +565,19 @@ stop seen before the hold went up is never taken for a drained pipeline. The
 unit status inputs are registered in ``csr``. The drain time-out counts the
 cycles in which ``chunk_wait`` is high without a break.
 
+A core reset starts the sequencer in the automatic clear, and an access taken
+meanwhile waits for it. In the compact part from release 1.7, ``intake_hold``
+stays up at the end of the automatic clear while such an access is pending, or
+is taken in its last cycle, so the access goes on to its drain with intake
+still stopped. A head base write or a clear that is pending then starts the
+sweep again as its own clear, with the new head base, and is answered when
+that sweep ends. ``bin_command`` restarts the sweep from its first word on
+every ``clear_start``, and ``csr`` ignores a ``clear_done`` that meets a new
+``clear_start``. A head base write taken at the first edge after a reset, as
+a driver's first access usually is, therefore ends a few cycles after the
+automatic clear would have. Up to release 1.6 the sequencer passes through ``S_IDLE``
+for one cycle with the hold down, and one triangle enters ahead of the access.
+
 The event pulses reach the counters through a register, and so does the clear,
 so a beat taken in the ``clear_done`` cycle is dropped with the counts it would
 have joined. ``stall_cycle`` is registered in ``vtx_in`` too, so each stall
@@ -2865,7 +2878,9 @@ Compact part
 
 The compact part ``binner_compact`` is release 1.5's function, the
 register-gated copy with the patches of ``eco/saturate`` applied after those
-of ``eco/gated``, synthesized with the register-gated part's settings at
+of ``eco/gated``, and from release 1.7 the patch of ``eco/compact``, which
+keeps intake shut for an access that waits for the automatic clear (section
+Command sequencer). It is synthesized with the register-gated part's settings at
 1,000 ps and laid out afresh for a square slot, smaller than release 1.0's
 3:2 one. It is a seventh configuration beside the released parts, which stay
 as they are. Its limits (``signoff/binner_compact.limits.toml``) are release
@@ -2875,7 +2890,9 @@ first-write latency of the register-gated part as goals. The flow
 configuration ``flow/binner_compact.mk`` is the register-gated part's with the
 outline, macro placement and pins of this section. The part carries spare
 groups as release 1.4 does, so it can take metal-only changes too, and has an
-abstract and timing models of its own.
+abstract and timing models of its own. Its constraints set ``sram_checks``,
+which adds the SRAMs' 10% to their setup and hold checks as well as to their
+delays. The released parts were laid out and signed off without it.
 
 Outline
 ~~~~~~~
@@ -3046,35 +3063,40 @@ Both trees are built as in the register-gated part (section Clock trees): the
 SRAM clock gates off the tree while it is built and hung on leaves after,
 leaves aimed at 80 ps of slew, and ``axi_clk`` delayed at its port until its
 mean arrival at the slow corner is no more than 10 ps ahead of that of
-``clk``. Six delay buffers took ``axi_clk`` from 124.6 ps ahead to 7.0 ps
-behind by the flow's estimate (229.2 ps for ``clk``, 236.2 ps for
-``axi_clk``), each step about 24 ps.
+``clk``. In release 1.6 six delay buffers took ``axi_clk`` from 124.6 ps
+ahead to 7.0 ps behind by the flow's estimate (229.2 ps for ``clk``, 236.2 ps
+for ``axi_clk``), and in release 1.7 five took it from 125.0 ps ahead to
+4.1 ps behind (226.6 and 230.7 ps), each step about 24 ps.
 
 .. list-table:: Clock figures of sign-off against release 1.4
    :header-rows: 1
 
    * - figure
      - release 1.4 (run 17)
-     - compact part (run 20)
+     - release 1.6 (run 20)
+     - release 1.7 (run 22)
    * - mean arrival at the port registers at SS, ``clk`` and ``axi_clk``
      - 220.4 and 222.7 ps
      - 220.9 and 233.2 ps
+     - 216.8 and 228.2 ps
    * - the same at FF
      - 127.1 and 127.2 ps
      - 127.9 and 133.6 ps
+     - 126.1 and 130.5 ps
    * - port skew at SS, ``clk`` and ``axi_clk``
      - 18.9 and 8.4 ps
      - 18.5 and 3.1 ps
+     - 18.0 and 2.9 ps
    * - worst clock slew at TT
      - 51.5 ps
      - 51.1 ps
+     - 44.3 ps
 
-The part's mean arrivals lie 12.3 ps apart at SS, over the 10 ps of section
-Clock trees by 2.3 ps and within the 20 ps that the design's clocking plan
-allows, because the sign-off extraction puts ``axi_clk`` about 5 ps later
+The part's mean arrivals lie 11.4 ps apart at SS (12.3 ps in release 1.6),
+over the 10 ps of section Clock trees and within the 20 ps that the design's
+clocking plan allows, because the sign-off extraction puts ``axi_clk`` later
 than the flow's estimate and the delay step is 24 ps (design review F8). The
-port budgets count from each clock's own mean arrival, and the part's hold at
-FF, on an ``axi_clk`` port path, keeps +9.1 ps.
+port budgets count from each clock's own mean arrival.
 
 Placement
 ~~~~~~~~~
@@ -3116,12 +3138,14 @@ violation.
 Part as built
 ~~~~~~~~~~~~~
 
-Run 20 (``runs/run20_compact.rst``) laid the part out in the plan's floorplan
-with the pins and grid that its review changed (design review F4 to F7) and a
-placement density of 0.70, and sign-off passed every check but ``record``,
-which waits for a release run. Every own check passed. Run 21, the release
-run from a clean checkout, built the same layout and passed the release bars
-with the record written.
+Run 20 (``runs/run20_compact.rst``) laid release 1.6's part out in the plan's
+floorplan with the pins and grid that its review changed (design review F4 to
+F7) and a placement density of 0.70, and run 21 released it from a clean
+checkout. Run 22 (``runs/run22_compact17.rst``) laid release 1.7's part out
+with the same flow, floorplan and settings, on the repaired RTL and with the
+SRAMs' checks derated (design review H1 to H3). Sign-off passed every check,
+and every own check passed but the comparison of the timing models with the
+routed block on one arc (below).
 
 .. list-table:: The compact part against releases 1.4 and 1.5 (sign-off; standard-cell power from the own check at TT)
    :header-rows: 1
@@ -3129,63 +3153,86 @@ with the record written.
    * - figure
      - release 1.4 (run 17)
      - release 1.5 (run 19)
-     - compact part (run 20)
+     - release 1.6 (run 20)
+     - release 1.7 (run 22)
    * - die, utilization of the cells after routing and the macros
      - 16,632 um2, 57.7%
      - 16,632 um2, 57.7%
      - 14,762 um2, 65.3%
+     - 14,762 um2, 65.4%
    * - standard-cell area after routing
      - 6,845 um2
      - 6,845 um2
      - 6,882 um2
+     - 6,888 um2
    * - routed wire
      - 272,026 um
      - 272,328 um
      - 265,750 um
+     - 266,693 um
    * - gcell edges over the derated capacity at global route
      - 17
      - 17 (release 1.4's routing)
      - 13, every one with free tracks
+     - 10, every one with free tracks
    * - setup at SS
      - +30.9 ps
      - +26.7 ps
      - +35.3 ps
+     - +31.9 ps
    * - hold at FF
      - +9.9 ps
      - +9.9 ps
      - +9.1 ps
+     - +9.5 ps
    * - drop on VDD and VSS
      - 1.05% and 1.15%
      - 1.05% and 1.15%
+     - 0.91% and 1.01%
      - 0.91% and 1.01%
    * - standard-cell power, full load, quarter rate, idle
      - 10.508, 3.489, 0.863 mW
      - 10.509, 3.490, 0.864 mW
      - 10.504, 3.435, 0.794 mW
+     - 10.502, 3.431, 0.787 mW
    * - the same with each arc's internal energy counted once
      - 7.635, 2.539, 0.646 mW
      - 7.635, 2.539, 0.646 mW
      - 7.638, 2.511, 0.610 mW
+     - 7.638, 2.508, 0.604 mW
    * - SLVT share
      - 1.4%
      - 1.4%
      - 1.8%
+     - 2.0%
 
 .. image:: images/binner_compact.png
    :width: 480
-   :alt: routed layout of the compact part, run 20
+   :alt: routed layout of the compact part, run 22
 
 The density cost the part its placement freedom rather than area or timing.
 At release 1.4's target density of 0.62 the placer had to spread the cells
 evenly and the wire grew to 1.4% above release 1.4's at global route, which
 put full-load power 11 uW over the target. At 0.70 the part keeps its units
-together, its wire is 2.3% shorter than release 1.4's after routing, and its
-power meets the target with 4 uW to spare. On the smaller die the tree above
+together, its wire after routing is 2.3% shorter than release 1.4's in release
+1.6 and 2.0% in release 1.7, and its power meets the target with 4 and 6 uW to
+spare. In release 1.6, on the smaller die the tree above
 the gates takes 0.646 mW against 0.720 mW, while the trees below the gates and
 the logic take 0.037 and 0.043 mW more. Standard-cell area grew
 by 0.5% and setup improved by 4.4 ps. The channels beside the banks fill with
-logic at this density, and the 13 gcell edges over the derated capacity lie on
-the pin edges of the middle banks, yet detailed routing ends without a
-violation. The spare groups are placed by region as in release 1.4, 39 groups
+logic at this density, and the gcell edges over the derated capacity (13 in
+release 1.6, 10 in 1.7) lie on the pin edges of the middle banks, yet detailed
+routing ends without a violation. The spare groups are placed by region as in release 1.4, 39 groups
 with 702 cells, so the part can take a metal-only change as release 1.4 did.
 
+The repairs of release 1.7 cost no timing that sign-off reports as failing.
+Setup moved from +35.3 to +31.9 ps, on the same triangle setup path
+(``u_tri_setup.zero``), and the check derate takes 5.0 ps from the worst setup
+and hold at an SRAM pin, which keep +63.7 ps at SS and +22.3 ps at FF. The
+timing models agree with the routed block on every arc but one. The slow model
+gives the rising setup of ``fc_valid`` 10.75 ps short of the block's figure
+(5.90 ps at TT, 2.46 ps at FF), against the own check's 2 ps. The path runs
+through the sum output of a full adder, whose arcs are non-unate, to the
+``fc_ready`` flop. Its cause in the model writer was not traced. The port
+keeps 85.8 ps of its 450 ps budget at SS, so a top that meets the budget meets
+the path.

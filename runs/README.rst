@@ -267,3 +267,16 @@ fill.
      - 0
      - 6,882 (compact)
      - ``run21_release16.rst``
+   * - 22
+     - commits 729bfb1 to c4837eb (layout of c4837eb)
+     - compact part repaired: synthesis, layout, whole sign-off (all but
+       coverage, whose exclusion was then renamed; coverage, bench and
+       mutants run again and passed), own checks (the timing models' check
+       fails on one arc), the SRAM check derate measured on and off
+     - +31.9
+     - 0
+     - +9.5
+     - 10 gcells over the derated capacity, all with free tracks
+     - 0
+     - 6,888 (sign-off)
+     - ``run22_compact17.rst``
