@@ -419,7 +419,10 @@ while the automatic clear runs, and other accesses wait for it to end. From
 release 1.7 (``binner_compact``), such an access is applied before ``vtx_ready``
 first rises, so every triangle after the reset comes after it, and a head base
 write or a clear taken while the automatic clear runs starts the clear again as
-its own. Up to release 1.6, ``vtx_ready`` rises for one cycle at the end of the
+its own. This holds for an access whose address is taken by the third ``clk``
+edge before the one at which a first vertex could be taken, and one taken at
+the two edges after that meets the vertex stream as a configuration write
+during traffic does (section Order rules). Up to release 1.6, ``vtx_ready`` rises for one cycle at the end of the
 automatic clear and lets one triangle in ahead of such an access.
 
 A response that is offered on ``BVALID`` or ``RVALID`` when the core is reset

@@ -72,6 +72,15 @@ at ``LANES`` 8 and 5:
        cycles after the address, before the answer`` (122 to 133 cycles by
        test)
 
+The bench takes its accesses at the 11th to 22nd edge after the reset. A sweep
+of the offer on the repaired copy (``+offer=118`` to ``142``, each test) passed
+every access whose address was taken by the 141st edge. At the 142nd and
+143rd, two edges and one edge before the first vertex could be taken (the
+144th), the first vertex came within three edges of the address, which the
+order rule of the interface places before the access, and the bench's check,
+which allows no vertex before the answer, fails there. Those late offers are
+not among the bench's runs.
+
 Under ``[[extra_bench]]`` the bench counts for sign-off's coverage and
 mutants. Its first form set the block's ``LANES`` parameter, which the
 mutants' flat build lacks, and the mutants check stopped on it; the lane count
