@@ -1,6 +1,81 @@
 DUGITE-BIN release notes
 ========================
 
+Release 1.7
+-----------
+
+Release 1.7 is ``binner_compact`` with two repairs, laid out afresh with
+release 1.6's flow, floorplan and settings (*DUGITE-BIN specification*,
+sections Command sequencer and Compact part):
+
+- An access taken while the automatic clear after a core reset runs now comes
+  before every triangle of the new frame. In releases 1.0 to 1.6 ``vtx_ready``
+  rises for one cycle as that clear ends, and one triangle enters ahead of a
+  waiting write of control, grid, head base, a breakpoint or a table word, a
+  flush or a clear. That triangle is binned with the old configuration, left
+  out of the flush, sent to head base 0's lists or discarded by the clear.
+  Every released part has the fault (``binner``, ``binner_chunk_wait``,
+  ``binner_1100``, ``binner_low_power``, ``binner_gated``,
+  ``binner_saturate`` and release 1.6's ``binner_compact``), and their RTL
+  stays as it is. The repair is ``eco/compact/rtl.patch``, applied to the part's
+  copy after the patches of ``eco/gated`` and ``eco/saturate``.
+- The SRAMs' setup and hold checks take the same 10% as their delays. The
+  constraints of releases 1.0 to 1.6 derate the SRAMs' delays only, so their
+  sign-off holds the address, data and enable pins of the ten SRAMs to the
+  typical 50 ps at SS and FF. Those parts keep the constraints that they were
+  laid out and signed off with.
+
+The deliverables are those of release 1.6, built by the same commands. The
+abstract is unchanged and the timing models are new. The part's figures come
+from run 22 (``runs/run22_compact17.rst``).
+
+.. list-table:: Release 1.7 against release 1.6 (sign-off; standard-cell power from the own check at TT)
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - setup at SS, hold at FF
+     - +35.3 ps, +9.1 ps
+     - +31.9 ps, +9.5 ps
+   * - worst setup at an SRAM pin at SS, worst hold at FF
+     - not run
+     - +63.7 ps, +22.3 ps (+68.7 and +27.3 ps without the check derate)
+   * - drop on VDD and VSS
+     - 0.91%, 1.01%
+     - 0.91%, 1.01%
+   * - standard-cell power, full load, quarter rate, idle
+     - 10.504, 3.435, 0.794 mW
+     - 10.502, 3.431, 0.787 mW
+   * - the same counted once
+     - 7.638, 2.511, 0.610 mW
+     - 7.638, 2.508, 0.604 mW
+
+The table below gives the largest change of setup, hold and clock-to-output
+against release 1.6's models (``make release-model-changes``). The clock trees
+were built again, so every group moves by tens of picoseconds, as between
+releases 1.5 and 1.6. The slow model's rising setup of ``fc_valid`` lies
+10.75 ps short of the routed block's (*DUGITE-BIN integration notes*, section
+Release 1.7).
+
+.. include:: model_changes_17.rst
+
+Status: in run 23, a clean checkout of commit c4837eb, ``make signoff`` gave
+SIGNOFF PASS for all seven configurations (30, 30, 29, 29, 29, 30 and 29
+checks passed, with the record written). Every own check passed on the seven
+layouts but ``check-power`` of the three parts with power targets of 9.9 mW,
+which fail on them, and ``check-views`` of the compact part, on the rising
+setup of ``fc_valid``. The compact part's record and release bars then gave
+SIGNOFF PASS (30 checks). The DEF digests of releases 1.0 to 1.5 are
+unchanged, and the compact part's is 00a03883, that of run 22. Timed with the
+SRAMs' check derate, the layouts of releases 1.0, 1.2 and 1.4 lose 5.0 ps of
+setup and hold at their worst SRAM pins and keep at least +36.4 ps and
++13.1 ps there. The six-bin stream (design review R1) stands in
+``signoff/pending`` for the part as for every other, and the mean arrivals of
+the two clocks lie 11.4 ps apart at SS, over the specification's 10 ps
+(design review F8).
+
+
 Release 1.6
 -----------
 

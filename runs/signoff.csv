@@ -65,7 +65,7 @@ binner_chunk_wait,setup_slack_ns,0.037183
 binner_chunk_wait,synth_cells,35587
 binner_chunk_wait,timed_endpoints,39470
 binner_chunk_wait,wire_length_um,266202
-binner_compact,bench_cycles,8764
+binner_compact,bench_cycles,8630
 binner_compact,bench_first_write_max,17
 binner_compact,bench_idle_end_ns,3605
 binner_compact,bench_idle_start_ns,1605
@@ -75,18 +75,18 @@ binner_compact,bench_six_bin_rate,0.986
 binner_compact,bench_tiled_first_write_max,16
 binner_compact,bench_tiled_rate,1
 binner_compact,bench_vertex_rate,1
-binner_compact,cell_area_um2,6881.98
+binner_compact,cell_area_um2,6888.26
 binner_compact,core_area_um2,14242
 binner_compact,die_area_um2,14762.2
 binner_compact,excepted_endpoints,0
 binner_compact,exceptions,2
-binner_compact,hold_slack_ns,0.00912
+binner_compact,hold_slack_ns,0.009488
 binner_compact,period_ns,1
-binner_compact,power_mw,57.9956
-binner_compact,setup_slack_ns,0.035251
-binner_compact,synth_cells,35618
+binner_compact,power_mw,57.9918
+binner_compact,setup_slack_ns,0.031916
+binner_compact,synth_cells,35494
 binner_compact,timed_endpoints,39524
-binner_compact,wire_length_um,265751
+binner_compact,wire_length_um,266693
 binner_gated,bench_cycles,8764
 binner_gated,bench_first_write_max,17
 binner_gated,bench_idle_end_ns,3605
