@@ -29,7 +29,7 @@ step() {
 }
 
 # the patched copy's bench builds its own simulation, so it runs alone
-bench_steps=(model bench-assertions bench-four-state eco-model)
+bench_steps=(model model-tables bench-assertions bench-four-state eco-model)
 eco_steps=(eco-bench)
 layout_steps=(signoff-function place equivalence floorplan signoff-early)
 grade_steps=(grade-function grade-place grade-floorplan grade-early)
@@ -40,6 +40,7 @@ compact_steps=(compact-extra compact-bench compact-place compact-floorplan compa
 
 bench_group() {
   step model python3 model/test_model.py
+  step model-tables python3 tests/scripts/test_model_tables.py
   step bench-assertions tb/run.sh verilator
   step bench-four-state tb/run.sh simulator
   step eco-model make eco-model

@@ -155,6 +155,9 @@ DONE.saturate = $(METAL_STAMPS)/gds
 # the abstract that an implementation's must equal: release 1.0's for a part
 # that drops into its slot, the part's own committed one for the compact part
 ABSTRACT.compact := views/binner_compact/binner.lef
+# the timing models whose check tables the timer gives for the ports that
+# reach an arc between two outputs of one cell (scripts/views.mk)
+VIEWS_PORT_TABLES.compact := 1
 # the outline that the floorplan check holds a part to (flow/check_floorplan.tcl)
 CHECK_PART.compact := compact
 # own checks that an implementation adds: the compact part runs the bench from
@@ -273,6 +276,7 @@ impl-check-floorplan: impl-place
 # views: the abstract must equal release 1.0's, and the timing models are
 # committed in a folder of the implementation
 IMPL_VIEWS_MAKE = $(IMPL_MAKE) VIEWS_ODB=$(IMPL_RESULTS)/6_final.odb VIEWS_DIR=$(IMPL_VIEWS) \
+	VIEWS_PORT_TABLES=$(or $(VIEWS_PORT_TABLES.$(IMPL)),0) \
 	VIEWS_CHECK_FROM=$(IMPL_VIEWS_COMMITTED) VIEWS_CHECK_LEF=$(IMPL_ABSTRACT)
 
 impl-views: impl-layout

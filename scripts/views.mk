@@ -60,8 +60,15 @@ $(VIEWS_MODEL_SDC): constraints/func.sdc constraints/binner.sdc
 	sed '/^\s*set_driving_cell/d' constraints/binner.sdc > $(@D)/binner.sdc
 	cp constraints/func.sdc $@
 
-$(VIEWS_DIR)/binner_%.lib: $(VIEWS_ODB) $(VIEWS_RC) $(VIEWS_MODEL_SDC) flow/views_timing.tcl
-	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) $(VIEWS_OPENROAD) flow/views_timing.tcl \
+# VIEWS_PORT_TABLES = 1 has the timer give the setup and hold tables of the
+# input ports whose paths run through an arc between two outputs of one cell,
+# which the model writer leaves out (flow/views_timing.tcl). The parts released
+# before the compact part's models of release 1.8 keep the writer's tables.
+VIEWS_PORT_TABLES ?= 0
+
+$(VIEWS_DIR)/binner_%.lib: $(VIEWS_ODB) $(VIEWS_RC) $(VIEWS_MODEL_SDC) flow/views_timing.tcl scripts/model_tables.py
+	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_PORT_TABLES=$(VIEWS_PORT_TABLES) \
+	  $(VIEWS_OPENROAD) flow/views_timing.tcl \
 	  > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
 # committed copies of the abstract and the timing models
