@@ -16,7 +16,7 @@ K9. The request for release 1.5 added E1 to E3, and a reading of its
 metal-only change against run 18 added E4 to E10. The request for the
 compact part added F1 to F3, and a reading of its plan against its first
 placement and global route added F4 onwards. The repairs of release 1.7 added
-H1 to H4. Each row gives the
+H1 to H4, and the models of release 1.8 H5. Each row gives the
 failing case, its severity, the change made or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -1052,6 +1052,22 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        ``unused_state``, which the exclusion names alone. The released
        configurations drop the exclusion and pass coverage without it.
      - sign-off ``coverage`` of every configuration
+   * - H5 the timing models and arcs between two outputs of a cell
+     - The model writer leaves out every path through an arc from one output
+       of a cell to another, the full adders' ``CON`` to ``SN``. Release
+       1.7's compact part routes the worst rising path of ``fc_valid``
+       through one, and its models gave that setup 10.75 ps short of the
+       routed block at SS, 5.90 ps at TT and 2.46 ps at FF.
+     - medium
+     - Closed in the compact part from release 1.8: its models take the setup
+       and hold tables of every input port that reaches such an arc
+       (``fc_valid`` and ``vtx_valid``) from the timer, point for point on
+       the writer's axes, and an output port reached from one stops the run.
+       The released parts keep the writer's tables, whose setup of the two
+       ports reads 0.5 to 1.4 ps low (run 24), within the check's 2 ps. The
+       stop on an output port has never been reached on a real layout.
+     - own ``check-views`` (failed on release 1.7's models in runs 22 and 23),
+       CI step ``model-tables`` (``tests/scripts/test_model_tables.py``)
 
 Assertion faults
 ----------------

@@ -625,6 +625,17 @@ clock-to-output. The models are written from the functional constraints
 without their driving cells, which would otherwise be counted into every arc.
 They state the clock insertion delay without derates (see Clocks).
 
+The model writer leaves out every path that runs through an arc from one
+output of a cell to another, the full adders' ``CON`` to ``SN``. In every part
+the input ports ``fc_valid`` and ``vtx_valid`` reach such arcs, and no output
+port is reached from one. The compact part's models from release 1.8 take the
+setup and hold tables of those two ports from the timer, point for point on
+the writer's axes (``VIEWS_PORT_TABLES`` in ``scripts/views.mk``,
+``flow/views_timing.tcl``). The models of the other parts keep the writer's
+tables, whose setup of the two ports reads 0.5 to 1.4 ps less than the timer's
+on the layouts of releases 1.0 to 1.5 (run 24), within the check
+below; their hold tables agree within 0.01 ps.
+
 The kit has one set of RC rules, so the SPEF is a single extraction written
 under the name of each corner. The register-file SRAMs and the 64 x 28 SRAMs
 have no layout in the kit, so their cells in the GDS are empty.
@@ -923,11 +934,11 @@ run 22 (``runs/run22_compact17.rst``).
   write or clear taken late in the automatic clear, delays it.
 - The constraints add the SRAMs' 10% to their setup and hold checks. Inside
   the block this costs 5.0 ps at the worst SRAM pin.
-- The slow model gives the rising setup of ``fc_valid`` 10.75 ps short of the
-  routed block's figure (5.90 ps at TT, 2.46 ps at FF). Every other arc agrees
-  within 2 ps. The block's path keeps 85.8 ps of the 450 ps budget at SS, so
-  the figure matters only to a top that gives ``fc_valid`` more than its
-  budget.
+- Release 1.7's slow model gives the rising setup of ``fc_valid`` 10.75 ps
+  short of the routed block's figure (5.90 ps at TT, 2.46 ps at FF), since the
+  model writer leaves out the path through a full adder's ``CON`` to ``SN``
+  (section Hand-off views). Every other arc agrees within 2 ps. Release 1.8
+  replaces the models (below).
 - Sign-off reads the block's own drop as 0.91% on ``VDD`` and 1.01% on
   ``VSS``, as in release 1.6.
 - Setup at SS is +31.9 ps and hold at FF +9.5 ps inside the block. The mean
@@ -956,3 +967,18 @@ run 22 (``runs/run22_compact17.rst``).
 
 Sign-off's block power on the full-load window, with each SRAM at its stated
 figure and both tables counted, is 57.99 mW.
+
+Release 1.8
+-----------
+
+Release 1.8 gives ``binner_compact`` new timing models and changes nothing
+else: the layout, netlist, GDS, parasitics, mode constraints and abstract are
+release 1.7's (layout DEF digest 00a03883). The models take the setup and hold
+tables of ``fc_valid`` and ``vtx_valid`` from the timer (section Hand-off
+views), so they include the paths through the full adders' ``CON`` to ``SN``
+arcs. Against release 1.7's models, the rising setup of ``fc_valid`` grows by
+up to 10.75 ps at SS, 5.90 ps at TT and 2.46 ps at FF, its falling setup by up
+to 0.04 ps and the setup of ``vtx_valid`` by up to 0.92 ps; no other figure
+changes (*DUGITE-BIN release notes*, section Release 1.8). The port keeps 85.8 ps of its 450 ps budget at
+SS inside the block, so a top that met release 1.7's models with that margin
+meets these. Every figure of section Release 1.7 stands.

@@ -1,6 +1,42 @@
 DUGITE-BIN release notes
 ========================
 
+Release 1.8
+-----------
+
+Release 1.8 is ``binner_compact`` with new timing models at SS, TT and FF
+(``views/binner_compact/binner_*.lib``), written from release 1.7's layout
+(DEF digest 00a03883). The abstract, layout, netlist, parasitics and mode
+constraints are release 1.7's; the top replaces only the three models. The
+model writer leaves out every path through an arc between two outputs of one
+cell, the full adders' ``CON`` to ``SN``, so the setup and hold tables of the
+two ports that reach such arcs, ``fc_valid`` and ``vtx_valid``, now come from
+the timer (*DUGITE-BIN integration notes*, sections Hand-off views and Release
+1.8). The released parts' models are unchanged. The deliverables are those of
+release 1.7, built by the same commands, and the part's figures come from
+runs 22 and 24 (``runs/run22_compact17.rst``, ``runs/run24_release18.rst``).
+
+The table below gives the largest change against release 1.7's models
+(``make release-model-changes``): the setup of ``fc_valid`` and ``vtx_valid``
+grows, and nothing else moves. The largest rise, 10.75 ps at SS, is the
+rising setup of ``fc_valid``, which release 1.7's model gave short of the
+routed block.
+
+.. include:: model_changes_18.rst
+
+Status: in run 24, a clean checkout of commit a7fcb6f, ``make signoff`` gave
+SIGNOFF PASS for all seven configurations (30, 30, 29, 29, 29, 30 and 29
+checks passed, with the record written, whose rows did not change). Every own
+check passed on the seven layouts but ``check-power`` of the three parts with
+power targets of 9.9 mW, which fail on them; the compact part's models agree
+with the routed block within the own check's 2 ps (port set) and 5 ps (edges
+set) at every corner. The compact part's record and release bars then gave
+SIGNOFF PASS (30 checks). The DEF digests of all seven layouts equal those of
+their releases, the compact part's 00a03883. The six-bin stream (design review
+R1) stands in ``signoff/pending`` for the part as for every other, and the mean
+arrivals of the two clocks lie 11.4 ps apart at SS, over the specification's
+10 ps (design review F8).
+
 Release 1.7
 -----------
 
@@ -56,7 +92,7 @@ against release 1.6's models (``make release-model-changes``). The clock trees
 were built again, so every group moves by tens of picoseconds, as between
 releases 1.5 and 1.6. The slow model's rising setup of ``fc_valid`` lies
 10.75 ps short of the routed block's (*DUGITE-BIN integration notes*, section
-Release 1.7).
+Release 1.7); release 1.8 replaces the models.
 
 .. include:: model_changes_17.rst
 

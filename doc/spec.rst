@@ -3143,9 +3143,9 @@ floorplan with the pins and grid that its review changed (design review F4 to
 F7) and a placement density of 0.70, and run 21 released it from a clean
 checkout. Run 22 (``runs/run22_compact17.rst``) laid release 1.7's part out
 with the same flow, floorplan and settings, on the repaired RTL and with the
-SRAMs' checks derated (design review H1 to H3). Sign-off passed every check,
-and every own check passed but the comparison of the timing models with the
-routed block on one arc (below).
+SRAMs' checks derated (design review H1 to H3), and release 1.8 wrote its
+timing models again from the same layout (run 24). Sign-off passed every
+check, and so did every own check.
 
 .. list-table:: The compact part against releases 1.4 and 1.5 (sign-off; standard-cell power from the own check at TT)
    :header-rows: 1
@@ -3229,10 +3229,11 @@ The repairs of release 1.7 cost no timing that sign-off reports as failing.
 Setup moved from +35.3 to +31.9 ps, on the same triangle setup path
 (``u_tri_setup.zero``), and the check derate takes 5.0 ps from the worst setup
 and hold at an SRAM pin, which keep +63.7 ps at SS and +22.3 ps at FF. The
-timing models agree with the routed block on every arc but one. The slow model
-gives the rising setup of ``fc_valid`` 10.75 ps short of the block's figure
-(5.90 ps at TT, 2.46 ps at FF), against the own check's 2 ps. The path runs
-through the sum output of a full adder, whose arcs are non-unate, to the
-``fc_ready`` flop. Its cause in the model writer was not traced. The port
-keeps 85.8 ps of its 450 ps budget at SS, so a top that meets the budget meets
-the path.
+worst rising path from ``fc_valid`` runs through a full adder's ``CON`` to
+``SN`` arc to the ``fc_ready`` flop, and the model writer leaves out every
+path through an arc between two outputs of one cell. The part's models
+therefore take the setup and hold tables of ``fc_valid`` and ``vtx_valid``,
+the two ports that reach such arcs, from the timer, point for point on the
+writer's axes (*DUGITE-BIN integration notes*, section Hand-off views), and
+agree with the routed block within the own check's tolerances on every arc.
+The port keeps 85.8 ps of its 450 ps budget at SS.

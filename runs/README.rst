@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the figures written by the sign-off command's record
 option: those of ``binner`` from run 6 (run 9 wrote them again unchanged) and
-those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11, with those of every configuration written again by run 14, the release run of release 1.3, and by run 17, the release run of release 1.4, which added those of ``binner_gated``, and by run 19, the release run of release 1.5, which added those of ``binner_saturate``. Run 21, the release run of release 1.6, wrote them again and added those of ``binner_compact``, and run 23, the release run of release 1.7, wrote them again with those of the repaired ``binner_compact``. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
+those of ``binner_chunk_wait`` from run 9 and those of ``binner_1100`` from run 11, with those of every configuration written again by run 14, the release run of release 1.3, and by run 17, the release run of release 1.4, which added those of ``binner_gated``, and by run 19, the release run of release 1.5, which added those of ``binner_saturate``. Run 21, the release run of release 1.6, wrote them again and added those of ``binner_compact``, and run 23, the release run of release 1.7, wrote them again with those of the repaired ``binner_compact``. Run 24, the release run of release 1.8, wrote the same rows again. Each row is one run of the flow on the full design, at 8 threads. Setup and hold
 are the sign-off command's figures at the slow and fast corners where a sign-off
 run was made, else the flow's own. Overflow is global routing's, DRC the
 detailed router's count. Area is the standard-cell area after routing, without
@@ -294,3 +294,19 @@ fill.
      - 0
      - 6,888 (compact)
      - ``run23_release17.rst``
+   * - 24
+     - commit a7fcb6f, clean clone; releases 1.0 to 1.8
+     - all seven to GDS with their views (the compact part's models with the
+       timer's tables of ``fc_valid`` and ``vtx_valid``), whole sign-off of
+       each with the record written (PASS on all seven, rows unchanged), own
+       checks on each (``check-power`` of the three parts with 9.9 mW targets
+       fails on them; ``check-views`` of the compact part passes), release
+       bars on the compact part (PASS), the writer's tables of the released
+       parts timed against the timer
+     - +31.9 (1.5: +26.7, 1.4: +30.9, 1.3: +30.7, 1.2: +17.8, 1.1: +37.2, 1.0: +40.1)
+     - 0
+     - +9.5 (1.4 and 1.5: +9.9, 1.3: +8.1, 1.2: +8.5, 1.0 and 1.1: +9.6)
+     - 10 gcells over the derated capacity, all with free tracks (compact)
+     - 0
+     - 6,888 (compact)
+     - ``run24_release18.rst``

@@ -41,15 +41,24 @@ release-model-changes:
 	  MODEL_CHANGES_TITLE="The saturating counters against release 1.4" MODEL_CHANGES_OUT=doc/model_changes_15.rst
 	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=views/binner_saturate MODEL_CHANGES_TO=$(COMPACT_16_VIEWS) \
 	  MODEL_CHANGES_TITLE="The compact part of release 1.6 against release 1.5" MODEL_CHANGES_OUT=doc/model_changes_16.rst
-	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=$(COMPACT_16_VIEWS) MODEL_CHANGES_TO=views/binner_compact \
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=$(COMPACT_16_VIEWS) MODEL_CHANGES_TO=$(COMPACT_17_VIEWS) \
 	  MODEL_CHANGES_TITLE="The compact part of release 1.7 against release 1.6" MODEL_CHANGES_OUT=doc/model_changes_17.rst
+	$(MAKE) --no-print-directory model-changes MODEL_CHANGES_FROM=$(COMPACT_17_VIEWS) MODEL_CHANGES_TO=views/binner_compact \
+	  MODEL_CHANGES_TITLE="The compact part of release 1.8 against release 1.7" MODEL_CHANGES_OUT=doc/model_changes_18.rst
 
-# release 1.6's models of the compact part, from its release commit, since
-# release 1.7 commits its own in their place
+# the compact part's models of releases 1.6 and 1.7, from their release
+# commits, since each later release commits its own in their place
 COMPACT_16_COMMIT := 0ec192e
 COMPACT_16_VIEWS := build/views_16/binner_compact
+COMPACT_17_COMMIT := c4837eb
+COMPACT_17_VIEWS := build/views_17/binner_compact
 
 $(COMPACT_16_VIEWS)/binner_%.lib:
 	mkdir -p $(@D)
 	git show $(COMPACT_16_COMMIT):views/binner_compact/binner_$*.lib > $@.part
+	mv $@.part $@
+
+$(COMPACT_17_VIEWS)/binner_%.lib:
+	mkdir -p $(@D)
+	git show $(COMPACT_17_COMMIT):views/binner_compact/binner_$*.lib > $@.part
 	mv $@.part $@
